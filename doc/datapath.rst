@@ -136,9 +136,10 @@ m >= m0::
 The delay of 14 blocks comes from the register stages of the loop, counted in
 ticks: lane output at tick 7, top input register 8, sum and mean 9, first
 filter stage 10, second filter stage (the step registers) 11, accumulators 12,
-``ctl_`` output registers 13 and the lane's input registers 14. The plan's
-count of 12 cycles from interpolator output to interpolator control leaves out
-the lane input register stage before the interpolator and the Farrow stages.
+``ctl_`` output registers 13 and the lane's input registers 14. Of these, 12
+lie between the interpolator output register and the interpolator control
+register (the loop latency that the specification limits to 14 cycles), and
+the two Farrow stages make up the rest.
 
 The ratio sent with block m is::
 

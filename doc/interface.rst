@@ -229,7 +229,9 @@ Entering idle:
    samples.
 2. Each lane's ADC gate enable is cleared. The sequencer waits until every
    lane reports its ADC gate closed, so no more words can arrive.
-3. The scheduler stops. After 32 cycles, with every FIFO empty and every
+3. After the last acknowledgement the scheduler goes on draining for 32
+   cycles, so that the words still crossing the synchronizers are read too,
+   and then stops. After another 32 cycles, with every FIFO empty and every
    valid low, the lanes' core gates close, and then the top's gates.
 
 Leaving idle reverses the order: the top's gates, the lanes' core gates, the

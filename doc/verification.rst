@@ -68,7 +68,7 @@ run               purpose
 ================= ==============================================================
 workload          sustained traffic after lock; prints ``FIGURE symbols_per_kcycle``
                   and ``FIGURE samples_per_cycle``; the power workload
-idle              idle entered at full load, ADC clocks running, then run again (R8, issue-5 case 4)
+idle              idle entered at full load, ADC clocks running, then run again (R8, R17)
 reset_core        ``rst_core_n`` alone in mid-traffic, and a configuration access in
                   the first cycle after it (R7)
 reset_adc0 .. 3   each ``rst_adcN_n`` alone in mid-traffic at the skew limit (R7)
