@@ -109,8 +109,8 @@ Timing loop
 The loop runs in lock-step ticks, indexed by block m. The lane errors of block
 k are e0(k) to e3(k). ``f`` (NOM_STEP), the gains KP, KI, KD (signed 8-bit),
 r0 (NOM_RATIO), the slope (RATE_SLOPE, signed 16-bit) and DRIFT_HOLD are
-copied from the registers at the first tracking block m0 and held for the
-whole tracking period. With the package shifts SP = 4, SI = 12, SD = 3 and
+copied from the registers when acquisition ends (the seeds need f before m0)
+and held for the whole tracking period. With the package shifts SP = 4, SI = 12, SD = 3 and
 the limit L = 2^20::
 
     E(k)     = e0 + e1 + e2 + e3                 # 0 for k <= m0

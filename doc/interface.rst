@@ -157,9 +157,8 @@ integer parts of the formulas, in ``tcr_pkg``. The loop state reads 0
 The power state reads 0 (run), 1 (entering idle), 2 (idle) or 3 (leaving
 idle).
 
-The loop copies NOM_STEP, NOM_RATIO, RATE_SLOPE, LOOP_GAIN and DRIFT_HOLD at
-the first tracking block of each acquisition and keeps the copy until the next
-one. A write to any of them while the loop is tracking therefore takes effect
+The loop copies NOM_STEP, NOM_RATIO, RATE_SLOPE, LOOP_GAIN and DRIFT_HOLD when
+each acquisition ends and keeps the copy until the next one. A write to any of them while the loop is tracking therefore takes effect
 at the next acquisition, and the running loop never sees a half-written
 value. EVENTS bits are set by the hardware and cleared by writing 1. When a
 write clears a bit in the same cycle in which the hardware sets it, the bit
