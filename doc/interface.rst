@@ -235,8 +235,8 @@ Entering idle:
 
 Leaving idle reverses the order: the top's gates, the lanes' core gates, the
 ADC gates (waiting for every lane's acknowledgement), and then a new
-acquisition. ``eq_valid`` stays 0 from step 1 until the new acquisition has
-filled the delay lines. A write of RUN during a transition is held and acted
+acquisition. Words read before step 1 still leave within a few cycles, and then
+``eq_valid`` stays 0 until the new acquisition has filled the delay lines. A write of RUN during a transition is held and acted
 on when the transition ends.
 
 Top-internal boundaries
