@@ -155,7 +155,7 @@ phase accumulator adds f alone, and its outputs are discarded. The top counts,
 for each lane, the blocks completed since that lane's last frame marker
 (``B(l)``, 11 bits, saturating). The marker block is index 0. Acquisition
 ends when every lane has shown a marker since it began and
-``max B - min B <= SKEW_LIMIT_BLOCKS`` (130 at P = 8). The reference lane
+``max B - min B <= SKEW_LIMIT_BLOCKS`` (105 at P = 10). The reference lane
 is the one with the smallest B (the lowest index among equals), and
 ``dB(l) = B(l) - B(ref)``. The scheduler then advances all lanes together.
 
@@ -191,8 +191,9 @@ Symbol words
 
 Each read gives eight symbols per lane. Symbol i of polarization X is lane 0
 (I) and lane 1 (Q) at slot i; Y is lane 2 and lane 3. The symbols leave in
-index order, P/2 per polarization per word. At P = 8 a read gives two words,
-slots 0 to 3 and then 4 to 7.
+index order, P/2 per polarization per word. At P = 10 five reads give
+eight words, and the symbols of a read that do not fill a word wait for the
+next read.
 
 Phase estimator
 ---------------

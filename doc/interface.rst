@@ -4,7 +4,7 @@ Interface
 This page gives everything that can be seen at the ports of ``agung_tcr``
 and ``tcr_lane``: the signals, the configuration packets and registers, the
 status packets, and what happens when requests meet. Widths are given for the
-planned size P = 8 (``tcr_pkg::LANE_SAMPLES``), with the formula where it
+size P = 10 (``tcr_pkg::LANE_SAMPLES``), with the formula where it
 scales. The arithmetic behind the outputs is in the datapath page.
 
 Top ports
@@ -17,10 +17,10 @@ port                dir   width        clock    meaning
 ``rst_core_n``      in    1            async    core reset, active low
 ``clk_adcN``        in    1                     forwarded clock of ADC lane N (N = 0 to 3), 468.75 MHz
 ``rst_adcN_n``      in    1            async    reset of ADC lane N's capture side, active low
-``adcN_data``       in    16P (128)    clk_adcN 2P samples, 8-bit two's complement, sample 0 in bits 7:0
+``adcN_data``       in    16P (160)    clk_adcN 2P samples, 8-bit two's complement, sample 0 in bits 7:0
 ``adcN_frame``      in    1            clk_adcN the word's sample 0 starts an ADC frame
 ``eq_valid``        out   1            clk_core ``eq_data`` holds a new word in this cycle
-``eq_data``         out   14P (112)    clk_core P/2 X symbols then P/2 Y symbols, 7-bit I above 7-bit Q
+``eq_data``         out   14P (140)    clk_core P/2 X symbols then P/2 Y symbols, 7-bit I above 7-bit Q
 ``cfg_valid``       in    1            clk_core configuration word offered
 ``cfg_data``        in    32           clk_core configuration word
 ``cfg_ready``       out   1            clk_core the word is taken in a cycle with ``cfg_valid`` high
@@ -61,7 +61,7 @@ port                dir   width        clock    meaning
 ``ctl_step``        in    16           clk_core ratio r of input to output samples, UQ1.15
 ``ctl_parity``      in    1            clk_core 0 if the block's first output is on time
 ``smp_valid``       out   1            clk_core ``smp_*`` and ``ted_*`` hold a new block's results
-``smp_data``        out   8P/2 (32)    clk_core on-time samples of the block, slot 0 in bits 7:0
+``smp_data``        out   8P/2 (40)    clk_core on-time samples of the block, slot 0 in bits 7:0
 ``smp_count``       out   3            clk_core number of on-time samples (P/2 - 1 or P/2)
 ``smp_frame``       out   1            clk_core the block is block A of a word with the frame flag
 ``ted_valid``       out   1            clk_core as ``smp_valid``

@@ -21,7 +21,8 @@ Size parameter
 --------------
 
 P (``tcr_pkg::LANE_SAMPLES``) is the number of samples that one lane
-handles per core cycle. We plan P = 8, and 6 or 10 are also accepted. P must
+handles per core cycle. The plan proposed P = 8 and accepts 6 to 10, and the first
+synthesis set P = 10 (see the cell count below). P must
 be even, because an output word holds P/2 symbols of each polarization. It
 is a package constant rather than a parameter, because the partition is
 hardened once and placed four times with no override. The ADC word, the
@@ -53,8 +54,8 @@ where it meets the top.
 unit             function
 ================ ==========================================================
 ``lane_capture`` Registers the 2P samples and the frame flag at the pins on
-                 clk_adc and writes them as one word of 16P + 1 bits (129 at
-                 P = 8) into an eight-word dual-clock FIFO with Gray
+                 clk_adc and writes them as one word of 16P + 1 bits (161 at
+                 P = 10) into an eight-word dual-clock FIFO with Gray
                  pointers. The core side splits each word into block A
                  (samples 0 to P-1, with the frame flag) and block B.
                  Overflow and underflow are sticky status bits.
@@ -630,30 +631,27 @@ by hand put a lane at 16,000 to 19,000 cells and the top near 26,000 before
 buffers, so the split between the levels may move while the total stays near
 108,000.
 
-The table below is to be filled from the first synthesis. No synthesis has
-been run for it yet.
+The first synthesis ran on the whole design at P = 8 and at P = 10, flat,
+at 1000 ps against the SS libraries (LVT, RVT and SLVT), with the lanes
+synthesized once more on their own for the partition's count:
 
-=================== ============= ============================
-module              planned       first synthesis (to be filled)
-=================== ============= ============================
-``lane_capture``
-``lane_interp``
-``lane_ted``
-``lane_control``
-``tcr_lane``        22,000
-``tcr_scheduler``
-``tcr_timing_loop``
-``tcr_deskew`` (4)
-``tcr_symbols``
-``tcr_phase_est``
-``tcr_derotator``
-``tcr_framer``
-``tcr_config``
-``tcr_clocking``
-``agung_tcr`` own   20,000
-total               108,000
-P chosen            8
-=================== ============= ============================
+=================== ============= ============= =============
+level               planned       P = 8         P = 10
+=================== ============= ============= =============
+``tcr_lane``        22,000        15,482        19,759
+``agung_tcr`` own   20,000        27,016        27,776
+total               108,000       88,944        106,812
+=================== ============= ============= =============
+
+P = 10 brings the total nearest 108,000 (1,200 cells short, against 19,000
+at P = 8), so ``tcr_pkg::LANE_SAMPLES`` is 10. The sustained output target is
+then 4.5 symbols per polarization per cycle (4,500 per 1,000 cycles), an
+ADC word holds 20 samples, and an output word 10 symbols. The top's own
+share comes out above the plan because the loop's three gain multiplies, the
+estimator's window and the derotator's 40 multiplies are larger than the
+count by hand assumed, while the lane is smaller. Per-module counts of the
+project's synthesis script, with every register kept, are in the run table
+(``runs/``).
 
 References
 ----------

@@ -2,7 +2,7 @@
 package tcr_pkg;
 
   // size parameter: samples per core cycle per lane (even, 6 to 10)
-  localparam int LANE_SAMPLES = 8;
+  localparam int LANE_SAMPLES = 10;
 
   // ADC words and blocks
   localparam int SAMPLE_W = 8;
@@ -54,9 +54,9 @@ package tcr_pkg;
   localparam logic [23:0] NOM_STEP_RESET = 24'(((64'd25 - 64'(LANE_SAMPLES)) << 24) / 64'd25);
   localparam logic [15:0] NOM_RATIO_RESET = 16'((64'd25 << 15) / 64'd24);
   localparam logic [15:0] RATE_SLOPE_RESET = 16'(-((64'd25 * 64'd25 * 64'd32768) / (64'd576 * 64'(LANE_SAMPLES))));
-  localparam logic [7:0] KP_RESET = 8'sd64;
-  localparam logic [7:0] KI_RESET = 8'sd88;
-  localparam logic [7:0] KD_RESET = 8'sd64;
+  localparam logic [7:0] KP_RESET = 8'sd96;
+  localparam logic [7:0] KI_RESET = 8'sd64;
+  localparam logic [7:0] KD_RESET = 8'sd112;
   localparam logic [15:0] DRIFT_HOLD_RESET = 16'd1024;
   localparam logic [31:0] ID_VALUE = {16'h7C52, 8'h01, 8'(LANE_SAMPLES)};
 
