@@ -149,6 +149,8 @@ address name           kind reset             fields
 0x0B    DEPTH01        RO                     delay-line depth C(l) - R in words, lane 0 in bits 7:0, lane 1 in 23:16
 0x0C    DEPTH23        RO                     lanes 2 and 3 likewise
 0x0D    ACQUISITIONS   RO   0                 acquisitions started since reset, bits 15:0, wrapping
+0x0E    SLIP01         RO   0                 output samples lane 0 (bits 11:0) and lane 1 (27:16) gained on the NCO since the first tracking block, signed
+0x0F    SLIP23         RO   0                 lanes 2 and 3 likewise
 ======= ============== ==== ================= ===============================================================
 
 The exact reset values of NOM_STEP, NOM_RATIO and RATE_SLOPE are the

@@ -219,6 +219,7 @@ module agung_tcr
   logic                            status_clear;
   logic [3:0][7:0]                 ring_depth;
   logic [3:0]                      ring_overflow;
+  logic [3:0][11:0]                lane_slip;
 
   tcr_config u_config (
     .clk          (core_clk),
@@ -245,6 +246,7 @@ module agung_tcr
     .status_clear (status_clear),
     .ring_depth   (ring_depth),
     .ring_overflow(ring_overflow),
+    .lane_slip    (lane_slip),
     .lane_status  (lane_status),
     .lane_enable  (lane_enable),
     .loop_enable  (loop_enable),
@@ -312,7 +314,8 @@ module agung_tcr
     .loss_of_frame(loss_of_frame),
     .status_clear (status_clear),
     .nco_phase    (nco_phase),
-    .nco_carry    (nco_carry)
+    .nco_carry    (nco_carry),
+    .lane_slip    (lane_slip)
   );
 
   // Delay lines

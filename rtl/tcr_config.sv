@@ -35,6 +35,7 @@ module tcr_config
   input  logic                            status_clear,
   input  logic [3:0][7:0]                 ring_depth,
   input  logic [3:0]                      ring_overflow,
+  input  logic [3:0][11:0]                lane_slip,
 
   // lanes
   input  logic [3:0][LANE_STATUS_W-1:0]   lane_status,
@@ -61,6 +62,8 @@ module tcr_config
   localparam logic [7:0] ADDR_DEPTH01 = 8'h0B;
   localparam logic [7:0] ADDR_DEPTH23 = 8'h0C;
   localparam logic [7:0] ADDR_ACQUISITIONS = 8'h0D;
+  localparam logic [7:0] ADDR_SLIP01 = 8'h0E;
+  localparam logic [7:0] ADDR_SLIP23 = 8'h0F;
 
   // Lane status pin register
   // The loop's own copy stops with the loop gate, and the sequencer needs the
@@ -266,6 +269,8 @@ module tcr_config
       ADDR_DEPTH01: reg_rdata = {8'd0, ring_depth[1], 8'd0, ring_depth[0]};
       ADDR_DEPTH23: reg_rdata = {8'd0, ring_depth[3], 8'd0, ring_depth[2]};
       ADDR_ACQUISITIONS: reg_rdata = {16'd0, acquisitions};
+      ADDR_SLIP01: reg_rdata = {4'd0, lane_slip[1], 4'd0, lane_slip[0]};
+      ADDR_SLIP23: reg_rdata = {4'd0, lane_slip[3], 4'd0, lane_slip[2]};
       default: reg_known = 1'b0;
     endcase
   end

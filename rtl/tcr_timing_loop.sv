@@ -51,7 +51,8 @@ module tcr_timing_loop
 
   // NCO, kept for observation
   output logic [PHASE_W-1:0]              nco_phase,
-  output logic                            nco_carry
+  output logic                            nco_carry,
+  output logic [3:0][11:0]                lane_slip       // output samples each lane gained on the NCO since m0, signed
 );
 
   logic acquire;
@@ -151,6 +152,25 @@ module tcr_timing_loop
     .nco_phase   (nco_phase),
     .nco_carry   (nco_carry)
   );
+
+  // lane slip against the NCO
+  // A lane whose carry differs from the NCO's gains or loses one output sample, which
+  // is one sample of delay-line depth; software reads the running count.
+  logic nco_count_q;
+  logic [3:0][11:0] slip_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || epoch_start) begin
+      nco_count_q <= 1'b0;
+      slip_q <= '0;
+    end else if (common_tick && track) begin
+      nco_count_q <= nco_carry;
+      for (int l = 0; l < 4; l++)
+        slip_q[l] <= slip_q[l] + 12'(ctl_count[l]) - 12'(nco_count_q);
+    end
+  end
+
+  assign lane_slip = slip_q;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     tcr_lane_phase u_phase (
