@@ -1,8 +1,8 @@
 // Configuration packet decoder with one answer slot.
 // Words enter through a pin register and are decoded in the next cycle. A read
-// or an error is answered at once, and a write after its data word. cfg_ready
-// drops whenever the answer slot will be full, so at most one word waits in
-// the input register behind an answer.
+// or an error is answered at once, and a write after its data word. A header
+// is taken only while no answer waits or is being made, and a write's data word
+// is always taken at once, so no word ever waits behind an answer.
 module tcr_packet_decoder (
   input  logic        clk,
   input  logic        rst,
@@ -42,6 +42,25 @@ module tcr_packet_decoder (
   logic        consume;
 
   assign take = cfg_valid & cfg_ready;
+
+  // Word kind at the pin
+  // The pin side tracks whether the next word is a header or a write's data
+  // word, so that a data word is taken at once and no second answer can queue.
+  logic take_phase_q;
+  logic take_phase_d;
+  logic take_write_header;
+  logic take_answering;
+
+  assign take_write_header = take & ~take_phase_q & (cfg_data[31:24] == 8'h01);
+  assign take_answering = take & ~take_write_header;
+  assign take_phase_d = take ? take_write_header : take_phase_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      take_phase_q <= 1'b0;
+    else
+      take_phase_q <= take_phase_d;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -161,7 +180,7 @@ module tcr_packet_decoder (
       cfg_ready <= 1'b0;
     end else begin
       sts_valid <= sts_valid_d;
-      cfg_ready <= ~sts_valid_d;
+      cfg_ready <= take_phase_d | ~(sts_valid_d | take_answering | (in_valid_q & ~header_only & ~consume));
       if (answer)
         second_q <= answer_code == ANS_READ;
       else if (sts_valid && sts_ready)
