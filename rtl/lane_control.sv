@@ -23,6 +23,7 @@ module lane_control
   logic [LANE_ENABLE_W-1:0] enable_q;
   logic                     adc_enable;
   logic                     adc_gate_open;
+  logic                     adc_reset_seen;
 
   // reset synchronizers on the free-running clocks
   tcr_reset_sync u_core_reset (
@@ -50,11 +51,26 @@ module lane_control
     .sync_out(adc_enable)
   );
 
+  // The early reset crosses rather than the stretched one, because it comes straight
+  // from a flop and rises one clk_adc cycle before the write pointer is cleared. The
+  // synchronizer runs on the free clock, because an ADC reset also clears the FIFO's
+  // read side, which must see it while the core gate is closed (in idle).
+  tcr_sync #(
+    .WIDTH(2)
+  ) u_adc_state (
+    .clk     (clk_core),
+    .async_in({rst_adc_early, adc_enable}),
+    .sync_out({adc_reset_seen, adc_gate_open})
+  );
+
+  assign adc_in_reset = adc_reset_seen;
+
   // Each gate is forced open by its domain's early reset, and the reset itself is held
-  // two cycles longer, so the registers behind a closed gate still see the reset.
+  // two cycles longer, so the registers behind a closed gate still see the reset. The
+  // core gate also opens for an ADC reset, for the FIFO's read side and the status.
   tcr_clock_gate u_core_gate (
     .clk        (clk_core),
-    .enable     (enable_q[EN_CORE] | rst_core_early),
+    .enable     (enable_q[EN_CORE] | rst_core_early | adc_reset_seen),
     .test_enable(scan_en),
     .gated_clk  (clk_core_gated)
   );
@@ -64,16 +80,6 @@ module lane_control
     .enable     (adc_enable | rst_adc_early),
     .test_enable(scan_en),
     .gated_clk  (clk_adc_gated)
-  );
-
-  // The early reset crosses rather than the stretched one, because it comes straight
-  // from a flop and rises one clk_adc cycle before the write pointer is cleared.
-  tcr_sync #(
-    .WIDTH(2)
-  ) u_adc_state (
-    .clk     (clk_core_gated),
-    .async_in({rst_adc_early, adc_enable}),
-    .sync_out({adc_in_reset, adc_gate_open})
   );
 
   // status, sticky bits cleared by lane_enable[2]

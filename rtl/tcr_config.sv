@@ -157,7 +157,21 @@ module tcr_config
   logic [15:0] events_clear;
   logic [31:0] events_word;
 
-  assign events_set = {bad_address, bad_reserved, bad_opcode, loss_of_frame,
+  // An ADC reset is a loss of frame in every power state, also in idle, where the
+  // loop itself has nothing to lose.
+  logic [3:0] adc_reset_q;
+  logic       adc_reset_start;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      adc_reset_q <= '0;
+    else
+      adc_reset_q <= adc_reset;
+  end
+
+  assign adc_reset_start = |(adc_reset & ~adc_reset_q);
+
+  assign events_set = {bad_address, bad_reserved, bad_opcode, loss_of_frame | adc_reset_start,
                        ring_overflow, fifo_underflow, fifo_overflow};
   assign events_clear = (reg_write && reg_addr == ADDR_EVENTS) ? {reg_wdata[18:16], reg_wdata[12:0]} : '0;
   assign events_word = {13'd0, events_q[15:13], 3'd0, events_q[12:0]};
@@ -219,7 +233,9 @@ module tcr_config
     end
   end
 
-  assign loop_enable = top_enable;
+  // An ADC reset opens the loop gate too, so that the scheduler clears that lane's
+  // credit count even in idle, when the gate is otherwise closed.
+  assign loop_enable = top_enable | (|adc_reset);
   assign line_enable = {4{top_enable}};
   assign symbol_enable = top_enable;
   assign framer_enable = top_enable;
