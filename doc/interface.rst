@@ -141,8 +141,8 @@ address name           kind reset             fields
 0x04    NOM_STEP       RW   1 - P/25 (24 bit) f, bits 23:0
 0x05    NOM_RATIO      RW   25/24 in UQ1.15   r0, bits 15:0
 0x06    RATE_SLOPE     RW   -(r0^2/P) 2^15    signed, bits 15:0
-0x07    LOOP_GAIN      RW   KP 64, KI 88,     bits 7:0 KP, 15:8 KI, 23:16 KD, each signed
-                            KD 64
+0x07    LOOP_GAIN      RW   KP 96, KI 64,     bits 7:0 KP, 15:8 KI, 23:16 KD, each signed
+                            KD 112
 0x08    DRIFT_HOLD     RW   1024              blocks of tracking before the drift trackers run, bits 15:0
 0x09    SKEW01         RO                     measured dB of lane 0 in bits 10:0, lane 1 in 26:16
 0x0A    SKEW23         RO                     lanes 2 and 3 likewise

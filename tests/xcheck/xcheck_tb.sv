@@ -62,18 +62,26 @@ module xcheck_tb;
   );
 
   // control outputs of the top and of every lane
-  function automatic logic [27:0] controls();
+  function automatic logic [47:0] controls();
     return {cfg_ready, sts_valid, eq_valid,
-            dut.u_lane0.ctl_advance, dut.u_lane0.smp_valid, dut.u_lane0.lane_status,
-            dut.u_lane1.ctl_advance, dut.u_lane1.smp_valid, dut.u_lane1.lane_status,
-            dut.u_lane2.ctl_advance, dut.u_lane2.smp_valid, dut.u_lane2.lane_status,
-            dut.u_lane3.ctl_advance, dut.u_lane3.smp_valid, dut.u_lane3.lane_status,
+            dut.u_lane0.ctl_advance, dut.u_lane0.smp_valid, dut.u_lane0.lane_status, dut.u_lane0.lane_blocks,
+            dut.u_lane1.ctl_advance, dut.u_lane1.smp_valid, dut.u_lane1.lane_status, dut.u_lane1.lane_blocks,
+            dut.u_lane2.ctl_advance, dut.u_lane2.smp_valid, dut.u_lane2.lane_status, dut.u_lane2.lane_blocks,
+            dut.u_lane3.ctl_advance, dut.u_lane3.smp_valid, dut.u_lane3.lane_status, dut.u_lane3.lane_blocks,
             1'b0};
   endfunction
 
+  // +adc_first pulses the ADC resets while clk_core is still stopped, as at a
+  // power-up where the forwarded clocks start first.
+  logic core_running;
+
   initial begin
     clk_core = 1'b0;
-    forever #0.5 clk_core = ~clk_core;
+    forever begin
+      #0.5;
+      if (core_running)
+        clk_core = ~clk_core;
+    end
   end
 
   initial begin
@@ -103,6 +111,15 @@ module xcheck_tb;
     adc_frame = 1'b0;
     unknown_count = 0;
 
+    core_running = 1'b1;
+    if ($test$plusargs("adc_first")) begin
+      core_running = 1'b0;
+      repeat (RESET_CYCLES) @(negedge clk_adc);
+      rst_adc_n = 1'b1;
+      repeat (RESET_CYCLES) @(negedge clk_adc);
+      core_running = 1'b1;
+    end
+
     // +skip_reset leaves the design in its unknown start state, to see the check fail
     if ($test$plusargs("skip_reset")) begin
       rst_core_n = 1'b1;
@@ -110,7 +127,8 @@ module xcheck_tb;
     end
     repeat (RESET_CYCLES) @(negedge clk_core);
     rst_core_n = 1'b1;
-    rst_adc_n = 1'b1;
+    if (!$test$plusargs("adc_first"))
+      rst_adc_n = 1'b1;
     repeat (SETTLE_CYCLES) @(negedge clk_core);
 
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin

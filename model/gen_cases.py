@@ -1,0 +1,484 @@
+#!/usr/bin/env python3
+"""Writes the stimulus, events and expected output of every bench run into tests/cases/."""
+
+import argparse
+import os
+import sys
+from concurrent.futures import ProcessPoolExecutor
+from dataclasses import dataclass, field
+
+import analysis
+import channel
+import tcr_model
+from tcr_model import PKG, Registers
+
+# The bench needs a whole number of picoseconds, so clk_adc runs at 2133 ps, not 2133.3.
+ADC_PERIOD_PS = 2133
+CORE_PERIOD_PS = 1000
+
+# The delay from a word's clk_adc edge to its tick is a rough figure. Every event is
+# placed so that the acquisition pairs the same markers anywhere within MARGIN_CYCLES.
+CAPTURE_CYCLES = 6
+MARGIN_CYCLES = 150
+OVERRUN_BLOCKS = 64
+PLACE_STEP = 8
+ADC_RESET_WORDS = 24
+
+KIND_DATA = 0
+KIND_CORE_RESET = 1
+KIND_CORE_RELEASE = 2
+KIND_CONFIG = 3
+KIND_IDLE = 4
+KIND_RUN = 5
+KIND_REACQUIRE = 6
+KIND_QUIET = 7
+KIND_ADC_RESET = 8
+KIND_ADC_RELEASE = 9
+
+ADDRESS_LOOP_GAIN = 0x07
+ADDRESS_DRIFT_HOLD = 0x08
+
+
+# core cycles, ADC words and blocks
+
+def word_at_cycle(cycle):
+    return int(cycle * CORE_PERIOD_PS // ADC_PERIOD_PS)
+
+
+def block_at_cycle(cycle):
+    return 2 * word_at_cycle(cycle - CAPTURE_CYCLES)
+
+
+def cycle_at_block(block):
+    return int(block * ADC_PERIOD_PS // (2 * CORE_PERIOD_PS)) + CAPTURE_CYCLES
+
+
+def cycle_at_word(word):
+    return int(word * ADC_PERIOD_PS // CORE_PERIOD_PS)
+
+
+MARGIN_BLOCKS = block_at_cycle(MARGIN_CYCLES + CAPTURE_CYCLES)
+POWER_ON_RELEASE_WORD = 12
+POWER_ON_START = block_at_cycle(cycle_at_word(POWER_ON_RELEASE_WORD + 1))
+
+
+@dataclass
+class Acquisition:
+    first: int
+    last: int
+    dropped: dict
+    cut: int = None
+
+
+@dataclass
+class Event:
+    time_ps: int
+    kind: int
+    arg: int
+    time: int
+    data: int = None
+
+
+@dataclass
+class Case:
+    name: str
+    cycles: int
+    stimulus: dict
+    window: bool = False
+    events: list = field(default_factory=list)
+    acquisitions: list = field(default_factory=list)
+    writes: list = field(default_factory=list)
+
+    def __post_init__(self):
+        words = -(-self.cycles * CORE_PERIOD_PS // ADC_PERIOD_PS) + 8
+        settings = dict(self.stimulus, lane_samples=PKG["LANE_SAMPLES"])
+        start_error = settings.pop("start_error")
+        self.stim = channel.Stimulus(words=words, **settings)
+        self.markers = channel.marker_blocks(channel.frame_flags(self.stim))
+        self.aim_timing(start_error)
+        self.samples, self.flags = channel.generate(self.stim)
+
+    def aim_timing(self, start_error):
+        """Set the common timing offset so the reference lane starts start_error output samples late."""
+        reference, skew, last = tcr_model.acquire(self.markers, POWER_ON_START)[1:]
+        m0 = last[reference] + PKG["N_START"]
+        first_output = PKG["LANE_SAMPLES"] * m0 + PKG["NOM_RATIO_RESET"] / float(1 << 15)
+        self.stim.timing_offset = 0.0
+        position = float(self.stim.symbol_time(reference, self.stim.sampling_index(reference, first_output)))
+        self.stim.timing_offset = (position - start_error / 2.0) % 1.0
+
+    # event list
+
+    def add(self, kind, arg, time, data=None):
+        period = ADC_PERIOD_PS if kind in (KIND_ADC_RESET, KIND_ADC_RELEASE) else CORE_PERIOD_PS
+        self.events.append(Event(time * period, kind, arg, time, data))
+
+    def visible_markers(self, dropped, shift=0):
+        result = []
+        for lane in range(4):
+            marks = self.markers[lane]
+            if lane in dropped:
+                low, high = dropped[lane]
+                marks = [b for b in marks if not low + shift <= b <= high + shift]
+            result.append(marks)
+        return result
+
+    def robust(self, first, last, dropped):
+        """The acquisition pairs the same markers wherever it starts in the window."""
+        outcomes = set()
+        shifts = (-4, 0, 4) if dropped else (0,)
+        for shift in shifts:
+            marks = self.visible_markers(dropped, shift)
+            for start in range(first - MARGIN_BLOCKS, last + MARGIN_BLOCKS + 1):
+                found = tcr_model.acquire(marks, start)
+                if found is None:
+                    return False
+                outcomes.add((found[1], tuple(found[2]), tuple(found[3])))
+                if len(outcomes) > 1:
+                    return False
+        return True
+
+    def start_acquisition(self, first, last, dropped=None):
+        acquisition = Acquisition(first, last, dropped or {})
+        if self.acquisitions and self.acquisitions[-1].cut is None:
+            raise ValueError("%s: acquisition started before the previous segment was cut" % self.name)
+        self.acquisitions.append(acquisition)
+
+    def cut(self, block):
+        self.acquisitions[-1].cut = block
+
+    def place(self, nominal, window):
+        """First cycle from nominal on, in PLACE_STEP steps, where window(cycle) is robust."""
+        for cycle in range(nominal, nominal + 2000, PLACE_STEP):
+            first, last, dropped = window(cycle)
+            if self.robust(first, last, dropped):
+                return cycle
+        raise ValueError("%s: no unambiguous time near cycle %d" % (self.name, nominal))
+
+    # stimulus events
+
+    def power_on(self, late_lanes=()):
+        release_word = POWER_ON_RELEASE_WORD
+        self.add(KIND_CORE_RESET, 0, 0)
+        for lane in range(4):
+            self.add(KIND_ADC_RESET, lane, 0)
+        self.add(KIND_CORE_RELEASE, 0, 16)
+        for lane in range(4):
+            self.add(KIND_ADC_RELEASE, lane, release_word + (1 if lane in late_lanes else 0))
+        start = POWER_ON_START
+        if not self.robust(start, start + block_at_cycle(60), {}):
+            raise ValueError("%s: first acquisition is ambiguous; move the frame offset" % self.name)
+        self.start_acquisition(start, start + block_at_cycle(60))
+
+    def core_reset(self, nominal, length=20):
+        def window(cycle):
+            release = block_at_cycle(cycle + length)
+            return release, release + block_at_cycle(60), {}
+        cycle = self.place(nominal, window)
+        self.add(KIND_CORE_RESET, 0, cycle)
+        self.add(KIND_QUIET, 0, cycle + 8)
+        self.add(KIND_CORE_RELEASE, 0, cycle + length)
+        self.cut(block_at_cycle(cycle))
+        self.writes.append((cycle, None, None))
+        self.config_write(cycle + length, ADDRESS_DRIFT_HOLD, PKG["DRIFT_HOLD_RESET"])
+        first, last, dropped = window(cycle)
+        self.start_acquisition(first, last)
+        return cycle
+
+    def adc_reset(self, lane, nominal_cycle, words=ADC_RESET_WORDS):
+        def window(cycle):
+            word = word_at_cycle(cycle)
+            release = 2 * (word + words)
+            return 2 * word, release + block_at_cycle(30), {lane: (2 * word, release)}
+        cycle = self.place(nominal_cycle, window)
+        word = word_at_cycle(cycle)
+        self.add(KIND_ADC_RESET, lane, word)
+        self.add(KIND_ADC_RELEASE, lane, word + words)
+        self.add(KIND_QUIET, 0, cycle_at_word(word) + 200)
+        self.cut(2 * word)
+        first, last, dropped = window(cycle)
+        self.start_acquisition(first, last, dropped)
+        return word
+
+    def idle(self, nominal_enter, nominal_leave, reset_lane=None):
+        enter = nominal_enter
+        self.add(KIND_IDLE, 0, enter)
+        self.add(KIND_QUIET, 0, enter + 64)
+        self.cut(block_at_cycle(enter))
+
+        # An ADC reset while every gate is closed must still clear both sides of
+        # that lane's FIFO; the acquisition after idle is the same either way.
+        if reset_lane is not None:
+            word = word_at_cycle(enter + 500)
+            self.add(KIND_ADC_RESET, reset_lane, word)
+            self.add(KIND_ADC_RELEASE, reset_lane, word + ADC_RESET_WORDS)
+
+        def window(cycle):
+            start = block_at_cycle(cycle)
+            return start, start + block_at_cycle(60), {}
+        leave = self.place(nominal_leave, window)
+        self.add(KIND_RUN, 0, leave)
+        first, last, dropped = window(leave)
+        self.start_acquisition(first, last)
+        return enter, leave
+
+    def config_write(self, cycle, address, data):
+        self.add(KIND_CONFIG, address, cycle, data)
+        self.writes.append((cycle, address, data))
+
+    def reacquire(self, nominal):
+        def window(cycle):
+            start = block_at_cycle(cycle)
+            return start, start + block_at_cycle(40), {}
+        cycle = self.place(nominal, window)
+        self.add(KIND_REACQUIRE, 0, cycle)
+        self.add(KIND_QUIET, 0, cycle + 100)
+        self.cut(block_at_cycle(cycle))
+        first, last, dropped = window(cycle)
+        self.start_acquisition(first, last)
+        return cycle
+
+
+# expected output
+
+def build_segments(case):
+    """Run the model over every acquisition of a case."""
+    segments = []
+    data_end = len(case.samples[0]) // PKG["LANE_SAMPLES"] - 1
+    for acquisition in case.acquisitions:
+        marks = case.visible_markers(acquisition.dropped)
+        found = tcr_model.acquire(marks, acquisition.first)
+        reference, skew, last = found[1:]
+        m0 = last[reference] + PKG["N_START"]
+        registers = registers_at(case, m0)
+        cut = acquisition.cut if acquisition.cut is not None else data_end
+        segment = tcr_model.run_segment(case.samples, m0, reference, skew, registers,
+                                        min(cut + OVERRUN_BLOCKS, data_end), trace=True)
+        before_cut = sum(1 for b in segment.word_blocks if b < cut - OVERRUN_BLOCKS)
+        if before_cut < 200:
+            raise ValueError("%s: segment from block %d gives only %d words before its cut" % (case.name, m0, before_cut))
+        segment.cut = cut
+        segments.append(segment)
+    return segments
+
+
+def registers_at(case, m0):
+    """Register copy at m0, replaying the core resets and writes before it."""
+    registers = Registers()
+    copy_cycle = cycle_at_block(m0)
+    for cycle, address, data in sorted(case.writes, key=lambda write: write[0]):
+        if abs(cycle - copy_cycle) < MARGIN_CYCLES:
+            raise ValueError("%s: write at cycle %d is too close to m0" % (case.name, cycle))
+        if cycle >= copy_cycle:
+            break
+        if address is None:
+            registers = Registers()
+        else:
+            registers.write(address, data)
+    return registers
+
+
+def summarize(case, segments):
+    lines = []
+    for number, segment in enumerate(segments):
+        samples = analysis.ontime_samples(segment, case.stim, PKG["LANE_SAMPLES"])
+        errors = analysis.timing_errors(samples)
+        lock = analysis.lock_block(errors, segment.m0)
+        offsets = analysis.symbol_offsets(errors, lock)
+        lines.append("  segment %d: m0 %d (cycle %d), ref lane %d, dB %s, words %d, lock %d blocks, "
+                     "depth %d, held window %d, offsets %s"
+                     % (number, segment.m0, cycle_at_block(segment.m0), segment.reference, segment.skew_blocks,
+                        len(segment.words), lock - segment.m0, segment.max_depth, segment.held_window_uses, offsets))
+        segment.lock = lock
+    return lines
+
+
+# case files
+
+def write_case(case, segments, root):
+    folder = os.path.join(root, case.name)
+    os.makedirs(folder, exist_ok=True)
+    P = PKG["LANE_SAMPLES"]
+
+    for lane in range(4):
+        lines = channel.word_lines(case.samples, case.flags, lane, P)
+        write_lines(os.path.join(folder, "adc%d.hex" % lane), lines)
+
+    expected = []
+    digits = (14 * P + 4 + 3) // 4
+    for number, segment in enumerate(segments):
+        for word in segment.words:
+            expected.append("%0*x" % (digits, ((number & 0xF) << (14 * P)) | word))
+    write_lines(os.path.join(folder, "expected.hex"), expected)
+
+    ordered = sorted(enumerate(case.events), key=lambda item: (item[1].time_ps, item[0]))
+    events = []
+    for _, event in ordered:
+        events.append("%04x%04x%08x" % (event.kind, event.arg, event.time))
+        if event.kind == KIND_CONFIG:
+            events.append("%04x%04x%08x" % (KIND_DATA, 0, event.data))
+    write_lines(os.path.join(folder, "events.hex"), events)
+
+    first, last = (0, 0)
+    if case.window:
+        first, last = case.window_cycles
+    meta = [len(case.samples[0]) // (2 * P), len(expected), len(events), case.cycles, first, last, ADC_PERIOD_PS, P]
+    write_lines(os.path.join(folder, "meta.hex"), ["%08x" % value for value in meta])
+
+
+def write_lines(path, lines):
+    with open(path, "w", newline="\n") as handle:
+        handle.write("// generated by model/gen_cases.py\n")
+        handle.write("\n".join(lines) + "\n")
+
+
+# runs
+
+BASE = dict(rolloff=0.35, amplitude=50.0, noise=1.5)
+LIMIT_WORDS = 1024 // (2 * PKG["LANE_SAMPLES"])
+LIMIT_SKEW = (0, LIMIT_WORDS // 3, 2 * LIMIT_WORDS // 3, LIMIT_WORDS)
+
+
+def frame_offset(skew, late=(0, 0, 0, 0), first_word=150):
+    delays = [s + l for s, l in zip(skew, late)]
+    return min(delays) - first_word
+
+
+def workload():
+    skew = (0, 1, 3, 2)
+    case = Case("workload", 24000, dict(BASE, seed=11, skew_words=skew, frame_offset_words=frame_offset(skew),
+                                        ppm=20.0, start_error=0.6, drift=(0.05, -0.08, 0.12, 0.0),
+                                        carrier_phase=0.7, carrier_offset_hz=150e3), window=True)
+    case.power_on()
+    return case
+
+
+def idle():
+    skew = (2, 0, 1, 3)
+    case = Case("idle", 8000, dict(BASE, seed=12, skew_words=skew, frame_offset_words=frame_offset(skew),
+                                   ppm=-15.0, start_error=-0.55, drift=(-0.04, 0.06, 0.0, 0.09),
+                                   carrier_phase=2.0, carrier_offset_hz=-120e3))
+    case.power_on()
+    case.idle(3000, 4500, reset_lane=1)
+    return case
+
+
+def reset_core():
+    skew = (1, 0, 2, 5)
+    case = Case("reset_core", 8000, dict(BASE, seed=13, skew_words=skew, frame_offset_words=frame_offset(skew),
+                                         ppm=10.0, start_error=0.45, drift=(0.03, 0.0, -0.06, 0.02),
+                                         carrier_phase=-1.1, carrier_offset_hz=80e3))
+    case.power_on()
+    case.core_reset(3000)
+    return case
+
+
+def reset_adc(lane):
+    case = Case("reset_adc%d" % lane, 8000,
+                dict(BASE, seed=20 + lane, skew_words=LIMIT_SKEW, frame_offset_words=frame_offset(LIMIT_SKEW),
+                     ppm=-25.0 + 10.0 * lane, start_error=(0.7, -0.6, 0.5, -0.75)[lane], drift=(0.02, -0.05, 0.07, -0.03),
+                     carrier_phase=0.4 + lane, carrier_offset_hz=100e3))
+    case.power_on()
+    case.adc_reset(lane, 3000)
+    return case
+
+
+def skew():
+    skew_words = (0, LIMIT_WORDS * 19 // 64, LIMIT_WORDS * 37 // 64, LIMIT_WORDS)
+    late = (0, 0, 0, 1)
+    case = Case("skew", 12000, dict(BASE, seed=30, skew_words=skew_words, late_words=late,
+                                    frame_offset_words=frame_offset(skew_words, late),
+                                    ppm=5.0, start_error=-0.7, drift=(0.0, 0.2, 0.0, -0.1),
+                                    drift_rate=(0.0, 0.0, 2.4e-4, 0.0), ramp_start_block=2400,
+                                    carrier_phase=1.3, carrier_offset_hz=60e3))
+    case.power_on(late_lanes=(3,))
+    return case
+
+
+def drift():
+    skew_words = (0, 2, 1, 0)
+    case = Case("drift", 10000, dict(BASE, seed=40, skew_words=skew_words, frame_offset_words=frame_offset(skew_words),
+                                     ppm=0.0, start_error=0.65, drift=(0.0, 0.1, 0.5, 0.0),
+                                     carrier_phase=-0.3, carrier_offset_hz=40e3))
+    case.power_on()
+    return case
+
+
+def phase():
+    skew_words = (3, 1, 0, 2)
+    case = Case("phase", 10000, dict(BASE, seed=50, skew_words=skew_words, frame_offset_words=frame_offset(skew_words),
+                                     ppm=50.0, start_error=0.8, drift=(0.0, 0.04, -0.02, 0.03),
+                                     carrier_phase=2.5, carrier_offset_hz=-250e3))
+    case.power_on()
+    return case
+
+
+def config():
+    skew_words = (0, 4, 2, 7)
+    case = Case("config", 8000, dict(BASE, seed=60, skew_words=skew_words, frame_offset_words=frame_offset(skew_words),
+                                     ppm=-30.0, start_error=-0.5, drift=(0.06, 0.0, -0.03, 0.05),
+                                     carrier_phase=0.9, carrier_offset_hz=-60e3))
+    case.power_on()
+    gains = Registers(kp=64, ki=48, kd=80)
+    case.config_write(2600, ADDRESS_LOOP_GAIN, gains.loop_gain_word())
+    case.config_write(2640, ADDRESS_DRIFT_HOLD, 512)
+    case.reacquire(3200)
+    return case
+
+
+RUNS = {
+    "workload": workload,
+    "idle": idle,
+    "reset_core": reset_core,
+    "reset_adc0": lambda: reset_adc(0),
+    "reset_adc1": lambda: reset_adc(1),
+    "reset_adc2": lambda: reset_adc(2),
+    "reset_adc3": lambda: reset_adc(3),
+    "skew": skew,
+    "drift": drift,
+    "phase": phase,
+    "config": config,
+}
+
+
+def throughput_window(case, segments):
+    lock = segments[0].lock
+    first = cycle_at_block(lock) + 200
+    last = case.cycles - 200
+    if last - first + 1 < 20000:
+        raise ValueError("%s: throughput window of %d cycles is too short" % (case.name, last - first + 1))
+    return first, last
+
+
+def generate_run(name, root):
+    case = RUNS[name]()
+    segments = build_segments(case)
+    report = summarize(case, segments)
+    if case.window:
+        case.window_cycles = throughput_window(case, segments)
+    write_case(case, segments, root)
+    words = sum(len(s.words) for s in segments)
+    head = "%s: %d cycles, %d segments, %d words" % (name, case.cycles, len(segments), words)
+    return [head] + report
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    options = parser.parse_args()
+    unknown = [name for name in options.runs if name not in RUNS]
+    if unknown:
+        parser.error("unknown run " + ", ".join(unknown))
+
+    with ProcessPoolExecutor(max_workers=options.jobs) as pool:
+        reports = pool.map(generate_run, options.runs, [options.out] * len(options.runs))
+        for lines in reports:
+            print("\n".join(lines))
+            sys.stdout.flush()
+
+
+if __name__ == "__main__":
+    main()
