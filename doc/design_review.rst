@@ -4,8 +4,9 @@ Design review
 The first plan was reviewed against the requirements alone. Each case below
 was worked through the plan step by step, and each budget was recomputed,
 before the plan was fixed. A second review of the refined plan added R14 to
-R17. The last column names the test or run that covers each case. None of
-them has been run yet, because the tests are still being written.
+R17. The last column names the test or run that covers each case. The
+bench runs, ``tests/xcheck`` and ``tests/latency`` all pass on the RTL as it
+stands; the rows that rest on layout (timing, hold, IR) are not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -161,13 +162,18 @@ them has been run yet, because the tests are still being written.
        The cases are a power-on reset with the gates closed, ``rst_adcN_n``
        released before clk_core runs, and an ADC reset during idle.
      - serious
-     - Fixed in the design as specified. Each gate is forced open while the
-       reset of its domain is asserted, by ungated logic in that domain, and
-       the synchronized reset is held two cycles after the gate opens
-       (Interface, Resets).
-     - ``tests/xcheck`` (no control output unknown after reset), and the
-       ``reset_core`` and ``reset_adc`` runs. No run yet covers an ADC reset
-       during idle, and one is needed.
+     - Each gate is forced open while the reset of its domain is asserted,
+       by ungated logic in that domain, and the synchronized reset is held
+       two cycles after the gate opens (Interface, Resets). An ADC reset in
+       idle still missed the FIFO's read side and the top's credit count,
+       which sit behind the lane's core gate and the top's loop gate, so the
+       ADC-side reset is now synchronized on the free core clock and opens
+       both of those gates as well.
+     - ``tests/xcheck`` (no control output unknown after reset, also with
+       the ADC resets pulsed before clk_core starts), the ``reset_core`` and
+       ``reset_adc`` runs, and the ``idle`` run, which pulses ``rst_adc1_n``
+       while every gate is closed. That run failed on STATUS before the
+       change and passes after it.
    * - R16
      - ADC capture hold was budgeted at FF, but the slow corner is worse.
        The external 150 ps minimum does not scale, while the clock path
@@ -180,7 +186,9 @@ them has been run yet, because the tests are still being written.
        and the lane gate (216 ps). The remaining clock delay is matched in
        the lane's data path, at least 70 ps at SS, and counted in the
        ADC-capture hold class (Specification, ADC capture hold).
-     - Sign-off hold at every corner and the hold-fix record, after layout.
+     - Sign-off hold at SS and FF on the ADC inputs, the clk_adc insertion
+       measurement and the hold-fix record, once the clock trees are built.
+       Not run yet: the design is placed, not clock-tree synthesized.
    * - R17
      - Entering idle overflows the capture FIFOs and starts acquisition
        again, because the ADC side keeps writing while the sequencer drains

@@ -79,4 +79,17 @@ config            packets with ``sts_ready`` held low, malformed and unknown pac
 ================= ==============================================================
 
 The loop latencies are measured by ``tests/latency``, which looks inside the
-design, and the four-state check after reset by ``tests/xcheck``.
+design, and the four-state check after reset by ``tests/xcheck`` (with
+``+adc_first`` the ADC resets come and go before clk_core starts).
+
+Checks after layout
+-------------------
+
+Some cases can only be shown on the built clock trees. The ADC capture hold
+(R16) is checked at SS as well as FF: the clk_adc arrival at the capture
+registers, through the top's root mux and the lane's gate, must stay below
+the 150 ps minimum input delay less the data path's own delay and the flop's
+hold time, and the hold slack of every ADC input must be positive at both
+corners in the sign-off timing runs. The clk_core and clk_adc insertion and
+skew targets, the hold-buffer record, the idle power ratio and the summed IR
+drop are measured by the project's own scripts on the routed databases.
