@@ -1,0 +1,19 @@
+# Lane power grid: rails on M1 and M2, straps and supply pins on M5
+set previous_stage 4_taps
+source flow/lane/load.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name lane -voltage_domains CORE -pins $strap_layer
+add_pdn_stripe -grid lane -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid lane -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid lane -layer $strap_layer -width $strap_width \
+  -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers [list M2 $strap_layer]
+pdngen
+
+write_stage 5_pdn

@@ -1,0 +1,11 @@
+run,netlist,core_sites_rows,stage_reached,setup_wns_ps,setup_tns_ps,worst_setup_slack_ps,hold_func_ps,hold_shift_ps,overflow,drc,cell_area_um2,utilization_pct,record
+001a,14327 cells 2569 flops,974x318,6_global_place (placer stopped),,,,,,not run,not run,,,001-placer-held-fence.rst
+001b,14327 cells 2569 flops,974x318,9_detail_place,0,0,18.4,21.6,7.3,not run,not run,2463.2,54.5,001-placer-held-fence.rst
+002,14327 cells 2569 flops,945x308,9_detail_place,0,0,17.3,19.9,7.5,not run,not run,2461.1,58.0,002-lane-outline.rst
+003a,13925 cells 2647 flops,945x308,9_detail_place (fence only),0,0,15.9,30.0,7.4,not run,not run,,,003-capture-flops-held.rst
+003b,13925 cells 2647 flops,945x308,9_detail_place (held for global placement only),0,0,15.8,27.9,7.3,not run,not run,,,003-capture-flops-held.rst
+003c,13925 cells 2647 flops,945x308,9_detail_place,0,0,14.2,27.5,7.5,not run,not run,2443,57.6,003-capture-flops-held.rst
+004a,17615 cells 3267 flops,945x308,9_detail_place,0,0,11.1,24.9,7.5,not run,not run,3040.0,71.6,004-outline-at-ten-samples.rst
+004b,17615 cells 3267 flops,1050x342,9_detail_place,0,0,25.6,15.4,7.6,not run,not run,3062.5,58.5,004-outline-at-ten-samples.rst
+004c,17615 cells 3267 flops,1050x342,9_detail_place (no RVT flops in repair),0,0,11.4,17.9,7.4,not run,not run,3057.4,58.4,004-outline-at-ten-samples.rst
+005,17648 cells 3267 flops,1050x342,9_detail_place,0,0,27.8,20.3,7.5,not run,not run,3055.0,58.3,
