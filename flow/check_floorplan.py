@@ -885,6 +885,310 @@ def check_macros(results, design, netlist, settings, target):
                    f"{len(blocks) - len(srams)} other macros upright")
 
 
+# top rules
+
+class TopNetlist(Netlist):
+    """The top's netlist, in which a lane is a block whose every pin is registered inside on clk_core."""
+
+    def crossing_endpoint(self, inst, domain_of, async_ports):
+        domain = domain_of[inst]
+        pending = [(self.design.net_of.get((inst, "D")), 0)]
+        seen = set()
+        while pending:
+            net, level = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            driver = self.driver.get(net)
+            if driver is None:
+                continue
+            if driver[0] == "PIN":
+                if driver[1] in async_ports:
+                    return True
+                continue
+            name = driver[0]
+            if name in domain_of:
+                if domain_of[name] != domain:
+                    return True
+                continue
+            if level >= CROSSING_DEPTH or self.is_sequential(name) or self.master(name).kind.startswith("BLOCK"):
+                continue
+            pending.extend((input_net, level + 1) for input_net in self.inputs(name))
+        return False
+
+
+
+def top_lanes(design, netlist, settings):
+    """The lanes as (name, x, y, width, height), west to east."""
+    lane_master = setting(settings, "lane_master")
+    lanes = []
+    for inst, component in design.components.items():
+        if component["master"] == lane_master:
+            macro = netlist.master(inst)
+            lanes.append((inst, component["x"], component["y"], macro.width, macro.height))
+    return sorted(lanes, key=lambda lane: lane[1])
+
+
+def lane_index_of(name):
+    match = re.search(r"g_line\\?\[(\d+)\\?\]", name)
+    return int(match.group(1)) if match else None
+
+
+def check_top_utilization(results, design, macros, sites, settings):
+    area = 0.0
+    for words in design.rows:
+        if words[1] not in sites:
+            raise CheckError(f"the LEF has no site {words[1]}")
+        width, height = sites[words[1]]
+        area += int(words[words.index("DO") + 1]) * width * height
+    cells = 0.0
+    for component in design.components.values():
+        macro = macros.get(component["master"])
+        if macro is None:
+            raise CheckError(f"no LEF macro {component['master']}")
+        if macro.kind.startswith("BLOCK") or macro.kind == "CORE SPACER" or macro.name.startswith(("FILLER", "DECAP")):
+            continue
+        cells += macro.width * macro.height
+    if area == 0:
+        raise CheckError("the DEF has rows of no area")
+    utilization = 100.0 * cells / area
+    limit = setting(settings, "max_utilization", float)
+    figure = f"{utilization:.1f}% ({cells:.0f} um2 of the top's cells and taps in {area:.0f} um2 of rows), at most {limit:.0f}%"
+    results.report("utilization", [figure] if utilization > limit else [], figure)
+
+
+def check_top_outline(results, design, netlist, settings):
+    problems = []
+    lx, ly, ux, uy = (value / design.units for value in design.die)
+    width, height = ux - lx, uy - ly
+    aspect = setting(settings, "aspect_ratio", float)
+    tolerance = setting(settings, "aspect_tolerance", float)
+    if abs(width / height - aspect) > tolerance * aspect:
+        problems.append(f"die {width:.3f} x {height:.3f} um is {width / height:.3f} to 1, not {aspect:g} to 1")
+
+    lanes = top_lanes(design, netlist, settings)
+    names = [lane[0] for lane in lanes]
+    if names != [f"u_lane{index}" for index in range(4)]:
+        problems.append(f"lanes west to east are {names}, not u_lane0 to u_lane3")
+    for name, x, y, lane_width, lane_height in lanes:
+        if design.components[name]["orient"] != "N":
+            problems.append(f"{name} is placed {design.components[name]['orient']}")
+    channels = []
+    if lanes:
+        edges = [lx] + [edge for _, x, _, lane_width, _ in lanes for edge in (x, x + lane_width)] + [ux]
+        channels = [edges[index + 1] - edges[index] for index in range(0, len(edges), 2)]
+        limit = setting(settings, "max_channel", float)
+        for number, channel in enumerate(channels):
+            if channel > limit + 1e-6 or channel < 0:
+                problems.append(f"channel {number} from the west is {channel:.3f} um, limit {limit:g}")
+        south = setting(settings, "south_channel", float)
+        south_tolerance = setting(settings, "south_channel_tolerance", float)
+        for name, x, y, _, _ in lanes:
+            if abs((y - ly) - south) > south_tolerance:
+                problems.append(f"{name} leaves a south channel of {y - ly:.2f} um, planned {south:g}")
+        if len({round(lane[2], 3) for lane in lanes}) > 1:
+            problems.append("the lanes are not in one row")
+
+    # SRAMs in the strip above their lanes
+    cores = core_box(design)
+    row_height = setting(settings, "row_height", float)
+    core_top = max(box[1] for box in cores) + row_height
+    keepout = setting(settings, "lane_halo", float) + setting(settings, "sram_halo", float)
+    step = setting(settings, "sram_step", float)
+    sram_master = setting(settings, "sram_master")
+    srams = [inst for inst, component in design.components.items() if component["master"] == sram_master]
+    if len(srams) != 4:
+        problems.append(f"{len(srams)} SRAMs, the top has four")
+    by_name = {lane[0]: lane for lane in lanes}
+    for inst in srams:
+        component = design.components[inst]
+        macro = netlist.master(inst)
+        lane = by_name.get(f"u_lane{lane_index_of(inst)}")
+        if lane is None:
+            problems.append(f"{inst} belongs to no lane")
+            continue
+        _, lane_x, lane_y, lane_width, lane_height = lane
+        left, right = component["x"], component["x"] + macro.width
+        if left < lane_x - 0.01 or right > lane_x + lane_width + 0.01:
+            problems.append(f"{inst} spans x {left:.3f} to {right:.3f} um, outside {lane[0]}")
+        gap = core_top - (component["y"] + macro.height)
+        if gap < -1e-6 or gap > step + 1e-6:
+            problems.append(f"{inst} ends {gap:.3f} um below the north core edge")
+        room = component["y"] - (lane_y + lane_height)
+        if room < keepout - 1e-6:
+            problems.append(f"{inst} is {room:.3f} um above its lane, less than the keep-out of {keepout:g} um")
+    summary = (f"die {width:.3f} x {height:.3f} um ({width / height:.3f} to 1), channels "
+               f"{', '.join(f'{channel:.2f}' for channel in channels)} um, south channel "
+               f"{(lanes[0][2] - ly) if lanes else 0:.2f} um, {len(srams)} SRAMs flush with the north core edge")
+    results.report("outline", problems, summary)
+
+
+def check_top_pins(results, design, netlist, settings):
+    problems = []
+    lanes = {lane[0]: lane for lane in top_lanes(design, netlist, settings)}
+    supply_layers = set(setting(settings, "supply_layers", list))
+    lx, _, ux, _ = (value / design.units for value in design.die)
+    centre_x = (lx + ux) / 2
+    counts = defaultdict(int)
+    for name, pin in design.pins.items():
+        if pin["x"] is None:
+            problems.append(f"{name} is not placed")
+            continue
+        side, distance = pin_side(design, pin)
+        if pin["use"] in ("POWER", "GROUND"):
+            if not pin["layers"] or not set(pin["layers"]) <= supply_layers:
+                problems.append(f"{name} on {sorted(set(pin['layers']))}, not {' or '.join(sorted(supply_layers))}")
+            continue
+        counts[side] += 1
+        for layer in pin["layers"]:
+            if layer not in PIN_LAYERS:
+                problems.append(f"{name} on {layer}")
+        adc = re.match(r"(?:adc(\d)_(?:data\[\d+\]|frame)|clk_adc(\d)|rst_adc(\d)_n)$", name)
+        if adc:
+            lane = lanes.get(f"u_lane{next(group for group in adc.groups() if group is not None)}")
+            wanted = ["south"]
+        elif re.match(r"(eq_|cfg_|sts_|clk_core$|rst_core_n$)", name):
+            lane = None
+            wanted = ["north"]
+        else:
+            lane = None
+            wanted = ["west", "east"]
+        if side not in wanted or distance > 1.0:
+            problems.append(f"{name} on the {side} edge, wanted {' or '.join(wanted)}")
+        elif adc and (lane is None or not lane[1] <= pin["x"] <= lane[1] + lane[3]):
+            problems.append(f"{name} at x {pin['x']:.3f} um is not under its lane")
+    clock = design.pins.get("clk_core")
+    limit = setting(settings, "clock_pin_tolerance", float)
+    if clock is None or clock["x"] is None or abs(clock["x"] - centre_x) > limit:
+        problems.append(f"clk_core is not within {limit:g} um of the centre of the north edge")
+    summary = ", ".join(f"{counts[side]} {side}" for side in ("north", "south", "east", "west"))
+    if len(problems) > 20:
+        problems = problems[:20] + [f"and {len(problems) - 20} more pins"]
+    results.report("pins", problems, f"signal pins {summary}, each ADC group under its lane, clk_core at the centre, "
+                   f"supply pins on {' and '.join(sorted(supply_layers))}")
+
+
+def check_top_layers(results, design, settings, layer_order):
+    top = setting(settings, "top_layer")
+    limit = layer_order.index(top)
+    supply_layers = set(setting(settings, "supply_layers", list))
+    signal = set()
+    for pin in design.pins.values():
+        if pin["use"] not in ("POWER", "GROUND"):
+            signal.update(pin["layers"])
+    signal.update(design.net_layers)
+    signal = {layer for layer in signal if layer in layer_order}
+    problems = [f"{layer} carries signals, above {top}" for layer in sorted(signal) if layer_order.index(layer) > limit]
+    above = {layer for layer in layer_order if layer_order.index(layer) > limit}
+    strays = sorted((design.special_layers & above) - supply_layers)
+    problems += [f"{layer} carries supply wires, which belong on {' and '.join(sorted(supply_layers))}" for layer in strays]
+    missing = sorted(supply_layers - design.special_layers)
+    problems += [f"no supply wires on {layer}" for layer in missing]
+    results.report("layers", problems, f"signals on {', '.join(sorted(signal)) or 'no layer'}, none above {top}; "
+                   f"supply up to {max(design.special_layers, key=layer_order.index, default='none')}")
+
+
+def check_top_places(results, design, netlist, settings):
+    problems = []
+    lanes = {lane[0]: lane for lane in top_lanes(design, netlist, settings)}
+
+    # south channel fences: the clk_adc mux and the ADC port buffers of each lane
+    fenced = 0
+    for index in range(4):
+        name = f"south_channel{index}"
+        region = design.regions.get(name)
+        lane = lanes.get(f"u_lane{index}")
+        if region is None or region["type"] != "FENCE":
+            problems.append(f"no fence {name}")
+            continue
+        box = region["boxes"][0]
+        if lane is not None and (box[0] < lane[1] - 0.01 or box[2] > lane[1] + lane[3] + 0.01 or box[3] > lane[2] + 0.01):
+            problems.append(f"{name} at {box} is not under u_lane{index}")
+        wanted = [inst for inst in design.components
+                  if re.match(rf"u_clocking/g_adc\\?\[{index}\\?\]\.u_adc_mux/", inst)]
+        if not wanted:
+            problems.append(f"no clk_adc{index} mux")
+        for port, pin in design.pins.items():
+            if re.match(rf"(adc{index}_|rst_adc{index}_n$)", port) and pin["net"] is not None:
+                wanted += [inst for inst, _ in netlist.loads(pin["net"]) if inst != "PIN" and netlist.is_buffer(inst)]
+        for inst in wanted:
+            x, y = centre(design, netlist, inst)
+            if not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
+                problems.append(f"{inst} lies outside {name}")
+            else:
+                fenced += 1
+
+    # clk_core mux and the top's clock gates beside the port
+    limit = setting(settings, "clock_mux_max_distance", float)
+    clock = design.pins.get("clk_core")
+    muxes = [inst for inst in design.components if inst.startswith("u_clocking/u_core_mux/")]
+    gates = [inst for inst in design.components
+             if inst.startswith("u_clocking/") and netlist.master(inst).name.startswith("ICG")]
+    if not muxes or not gates or clock is None or clock["x"] is None:
+        problems.append("no clk_core mux, no clock gate or no clk_core pin")
+        muxes, gates = [], []
+    for inst in muxes + gates:
+        x, y = centre(design, netlist, inst)
+        distance = abs(x - clock["x"]) + abs(y - clock["y"])
+        if distance > limit:
+            problems.append(f"{inst} is {distance:.1f} um from clk_core")
+
+    # deskew registers at their SRAMs' pin edges, on the side toward the centre
+    #
+    # Repair buffers on the read bus take the unit's name too, so only the
+    # registers are held to the band, with a site or two of give at its edge.
+    sram_master = setting(settings, "sram_master")
+    reach = setting(settings, "sram_halo", float) + setting(settings, "deskew_width", float) + 1.0
+    die_centre = (design.die[0] + design.die[2]) / 2 / design.units
+    edges = {}
+    for inst, component in design.components.items():
+        if component["master"] == sram_master:
+            macro = netlist.master(inst)
+            west = component["x"] + macro.width / 2 < die_centre
+            edges[lane_index_of(inst)] = (component["x"] + macro.width, 1) if west else (component["x"], -1)
+    banded = 0
+    strays = defaultdict(list)
+    for inst in design.components:
+        index = lane_index_of(inst)
+        if index is None or ".u_deskew/" not in inst or not netlist.is_sequential(inst) \
+                or netlist.master(inst).kind.startswith("BLOCK"):
+            continue
+        if index not in edges:
+            problems.append(f"{inst} has no SRAM")
+            continue
+        edge, direction = edges[index]
+        offset = (centre(design, netlist, inst)[0] - edge) * direction
+        if 0 <= offset <= reach:
+            banded += 1
+        else:
+            strays[index].append(inst)
+    for index, names in sorted(strays.items()):
+        problems.append(f"{len(names)} registers of deskew {index} lie away from its SRAM's pin edge, such as {names[0]}")
+
+    results.report("places", problems, f"{fenced} mux and ADC buffer cells in their south channel fences, "
+                   f"clk_core mux and {len(gates)} clock gates within {limit:g} um of its pin, {banded} deskew registers within {reach:g} um "
+                   f"of their SRAMs' pin edges")
+
+
+def check_lane_chains(results, design, netlist, settings):
+    problems = []
+    per_lane = setting(settings, "lane_chains", int)
+    for index in range(4):
+        lane = f"u_lane{index}"
+        if lane not in design.components:
+            problems.append(f"no {lane}")
+            continue
+        for chain in range(per_lane):
+            bit = index * per_lane + chain
+            port = design.pins.get(f"scan_in[{bit}]")
+            if port is None or port["net"] is None or (lane, f"scan_in[{chain}]") not in netlist.reach(port["net"]):
+                problems.append(f"scan_in[{bit}] does not reach {lane}/scan_in[{chain}]")
+            net = design.net_of.get((lane, f"scan_out[{chain}]"))
+            if net is None or ("PIN", f"scan_out[{bit}]") not in netlist.reach(net):
+                problems.append(f"{lane}/scan_out[{chain}] does not reach scan_out[{bit}]")
+    results.report("lane_chains", problems, f"{4 * per_lane} lane chains from their own scan ports to their own scan outputs")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
@@ -908,15 +1212,24 @@ def main():
         if target["top_layer"] not in layer_order:
             raise CheckError(f"the LEF has no layer {target['top_layer']}")
         design = read_def(args.def_file)
-        netlist = Netlist(design, macros)
+        netlist = TopNetlist(design, macros) if args.level == "top" else Netlist(design, macros)
         chains = read_chains(args.chains)
 
         check_settings(results, settings, target, layer_order)
-        check_utilization(results, design, macros, sites, settings, target)
-        check_pins(results, design, settings)
-        check_layers(results, design, settings, layer_order)
+        if args.level == "top":
+            check_top_utilization(results, design, macros, sites, settings)
+            check_top_outline(results, design, netlist, settings)
+            check_top_pins(results, design, netlist, settings)
+            check_top_layers(results, design, settings, layer_order)
+            check_top_places(results, design, netlist, settings)
+        else:
+            check_utilization(results, design, macros, sites, settings, target)
+            check_pins(results, design, settings)
+            check_layers(results, design, settings, layer_order)
         check_keepouts(results, design, netlist, settings)
         scan_flops = check_chains(results, design, netlist, settings, chains)
+        if args.level == "top":
+            check_lane_chains(results, design, netlist, settings)
         check_scan_enable(results, design, netlist, settings, scan_flops)
         check_macros(results, design, netlist, settings, target)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
