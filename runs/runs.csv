@@ -9,3 +9,7 @@ run,netlist,core_sites_rows,stage_reached,setup_wns_ps,setup_tns_ps,worst_setup_
 004b,17615 cells 3267 flops,1050x342,9_detail_place,0,0,25.6,15.4,7.6,not run,not run,3062.5,58.5,004-outline-at-ten-samples.rst
 004c,17615 cells 3267 flops,1050x342,9_detail_place (no RVT flops in repair),0,0,11.4,17.9,7.4,not run,not run,3057.4,58.4,004-outline-at-ten-samples.rst
 005,17648 cells 3267 flops,1050x342,9_detail_place,0,0,27.8,20.3,7.5,not run,not run,3055.0,58.3,
+006a,17648 cells 3267 flops,1050x342,10_cts (ICGx2 gates; four capture buffers),,,,,,not run,not run,,,006-lane-back-end.rst
+006b,17648 cells 3267 flops,1050x342,12_global_route (layer adjustment 0.25),0,0,19.2,7.8,7.8,1,not run,3173,61,006-lane-back-end.rst
+006c,17648 cells 3267 flops,1050x342,14_final (tree skew bound 40 ps; first sign-off),0,0,28.1,7.0,7.0,0,0,3173,61,006-lane-back-end.rst
+006d,17648 cells 3267 flops,1050x342,14_final,0,0,24.5,7.7,7.7,0,0,3168,61,006-lane-back-end.rst
