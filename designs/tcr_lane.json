@@ -1,0 +1,73 @@
+{
+  "top": "tcr_lane",
+  "files": [
+    "rtl/tcr_pkg.sv",
+    "rtl/tcr_clock_gate.sv",
+    "rtl/tcr_sync.sv",
+    "rtl/tcr_reset_sync.sv",
+    "rtl/lane_control.sv",
+    "rtl/lane_fifo.sv",
+    "rtl/lane_capture.sv",
+    "rtl/lane_farrow.sv",
+    "rtl/lane_interp.sv",
+    "rtl/lane_ted.sv",
+    "rtl/tcr_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_adc", "period_ns": 2.133, "target_ns": 2.133}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_adc_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "agung_tcr_tb",
+    "files": [
+      "rtl/tcr_clock_mux.sv",
+      "rtl/tcr_sram_128x64.sv",
+      "rtl/tcr_clocking.sv",
+      "rtl/tcr_packet_decoder.sv",
+      "rtl/tcr_power_sequencer.sv",
+      "rtl/tcr_config.sv",
+      "rtl/tcr_scheduler.sv",
+      "rtl/tcr_acquisition.sv",
+      "rtl/tcr_loop_filter.sv",
+      "rtl/tcr_lane_phase.sv",
+      "rtl/tcr_timing_loop.sv",
+      "rtl/tcr_deskew.sv",
+      "rtl/tcr_ring_control.sv",
+      "rtl/tcr_symbols.sv",
+      "rtl/tcr_phase_est.sv",
+      "rtl/tcr_derotator.sv",
+      "rtl/tcr_framer.sv",
+      "rtl/agung_tcr.sv",
+      "tb/agung_tcr_tb.sv"
+    ],
+    "inc": ["rtl"],
+    "instance": "dut.u_lane0",
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_adc0",
+      "+test=reset_adc1",
+      "+test=reset_adc2",
+      "+test=reset_adc3",
+      "+test=skew",
+      "+test=drift",
+      "+test=phase",
+      "+test=config"
+    ]
+  },
+  "spec": "doc/",
+  "model": "model/",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/tcr_lane_func.sdc", "constraints/tcr_lane_shift.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,296 @@
+# Lane layout through detailed placement, and the floorplan check
+
+LANE_BUILD ?= build/tcr_lane
+LANE_NETLIST ?= $(LANE_BUILD)/synth.v
+LANE_SDC_FUNC ?= constraints/tcr_lane_func.sdc
+LANE_SDC_SHIFT ?= constraints/tcr_lane_shift.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+LANE_STAGES := 1_floorplan 2_scan_swap 3_pins 4_taps 5_pdn 6_global_place 7_scan_stitch 8_repair 9_detail_place
+LANE_COMMON := flow/lane/settings.tcl flow/lane/load.tcl
+
+export LANE_BUILD LANE_NETLIST LANE_SDC_FUNC LANE_SDC_SHIFT PLATFORM_DIR
+
+define lane_stage
+$(LANE_BUILD)/$(1).odb: flow/lane/$(2).tcl $(3) $(LANE_COMMON)
+	@mkdir -p $(LANE_BUILD)/logs
+	$(PNR) -exit flow/lane/$(2).tcl > $(LANE_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/$(1).log; exit 1; }
+	@grep -h '^stage ' $(LANE_BUILD)/logs/$(1).log
+endef
+
+$(eval $(call lane_stage,1_floorplan,floorplan,$(LANE_NETLIST) $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT)))
+$(eval $(call lane_stage,2_scan_swap,scan_swap,$(LANE_BUILD)/1_floorplan.odb flow/scan/swap_flops.tcl))
+$(eval $(call lane_stage,3_pins,pins,$(LANE_BUILD)/2_scan_swap.odb))
+$(eval $(call lane_stage,4_taps,taps,$(LANE_BUILD)/3_pins.odb))
+$(eval $(call lane_stage,5_pdn,pdn,$(LANE_BUILD)/4_taps.odb))
+$(eval $(call lane_stage,6_global_place,global_place,$(LANE_BUILD)/5_pdn.odb))
+$(eval $(call lane_stage,7_scan_stitch,scan_stitch,$(LANE_BUILD)/6_global_place.odb flow/scan/stitch_chains.tcl))
+$(eval $(call lane_stage,8_repair,repair,$(LANE_BUILD)/7_scan_stitch.odb))
+$(eval $(call lane_stage,9_detail_place,detail_place,$(LANE_BUILD)/8_repair.odb))
+
+.PHONY: lane-place lane-floorplan lane-clean-layout check-floorplan-lane check-floorplan-bad floorplan-bad-case
+
+lane-floorplan: $(LANE_BUILD)/5_pdn.odb
+
+lane-place: $(LANE_BUILD)/9_detail_place.odb
+
+lane-clean-layout:
+	rm -f $(foreach stage,$(LANE_STAGES),$(LANE_BUILD)/$(stage).odb $(LANE_BUILD)/$(stage).def)
+
+check-floorplan-lane: $(LANE_BUILD)/9_detail_place.odb
+	$(PYTHON) flow/check_floorplan.py --level lane --settings flow/lane/settings.tcl \
+	  --def $(LANE_BUILD)/9_detail_place.def --chains $(LANE_BUILD)/chains.txt
+
+# The bad case must fail, with every FAIL line that its list expects and no unreadable input.
+FLOORPLAN_CASE := tests/cases/floorplan
+
+check-floorplan-bad:
+	@mkdir -p $(LANE_BUILD)
+	@status=0; $(PYTHON) flow/check_floorplan.py --level lane \
+	  --settings flow/lane/settings.tcl --settings $(FLOORPLAN_CASE)/bad_settings.tcl \
+	  --def $(FLOORPLAN_CASE)/bad_lane.def --chains $(FLOORPLAN_CASE)/bad_chains.txt \
+	  > $(LANE_BUILD)/check_floorplan_bad.txt 2>&1 || status=$$?; \
+	cat $(LANE_BUILD)/check_floorplan_bad.txt; \
+	missing=0; \
+	while IFS='|' read -r rule fragment; do \
+	  case "$$rule" in ''|'#'*) continue;; esac; \
+	  grep -F "FAIL $$rule: " $(LANE_BUILD)/check_floorplan_bad.txt | grep -qF -- "$$fragment" \
+	    || { echo "bad floorplan case: no FAIL $$rule line with '$$fragment'"; missing=1; }; \
+	done < $(FLOORPLAN_CASE)/expected_failures.txt; \
+	if grep -q '^FAIL input' $(LANE_BUILD)/check_floorplan_bad.txt; then missing=1; fi; \
+	if [ $$status -ne 1 ] || [ $$missing -ne 0 ]; then \
+	  echo "bad floorplan case: exit $$status, expected 1 with the listed failures"; exit 1; \
+	fi; \
+	echo "bad floorplan case failed as expected"
+
+floorplan-bad-case:
+	$(PYTHON) $(FLOORPLAN_CASE)/make_bad_lane.py
+
+# ---------------------------------------------------------------------------
+# Lane abstracts and the top's layout through detailed placement
+
+# The lane's LEF and its timing view of each corner, each written in a session of
+# its own from the lane's last stage.
+LANE_ABSTRACT_STAGE ?= $(lastword $(LANE_STAGES))
+LANE_CORNERS := SS TT FF
+LANE_VIEWS := $(LANE_BUILD)/tcr_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/tcr_lane_$(corner).lib)
+
+$(LANE_BUILD)/tcr_lane.lef: $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb flow/lane/abstract.tcl flow/lane/settings.tcl
+	@mkdir -p $(LANE_BUILD)/logs
+	ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_VIEW=lef $(PNR) -exit flow/lane/abstract.tcl \
+	  > $(LANE_BUILD)/logs/abstract_lef.log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/abstract_lef.log; exit 1; }
+	@grep -h '^abstract ' $(LANE_BUILD)/logs/abstract_lef.log
+
+$(LANE_BUILD)/tcr_lane_%.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb flow/lane/abstract.tcl flow/lane/settings.tcl $(LANE_SDC_FUNC)
+	@mkdir -p $(LANE_BUILD)/logs
+	ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_VIEW=$* $(PNR) -exit flow/lane/abstract.tcl \
+	  > $(LANE_BUILD)/logs/abstract_$*.log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/abstract_$*.log; exit 1; }
+	@grep -h '^abstract ' $(LANE_BUILD)/logs/abstract_$*.log
+
+# The top is placed on the lanes' abstracts. TOP_LANE_VIEWS may point at other views,
+# such as those of an earlier lane run.
+TOP_BUILD ?= build/agung_tcr
+TOP_NETLIST ?= $(TOP_BUILD)/synth.v
+TOP_SDC_FUNC ?= constraints/agung_tcr_func.sdc
+TOP_SDC_SHIFT ?= constraints/agung_tcr_shift.sdc
+TOP_LANE_VIEWS ?= $(LANE_BUILD)
+TOP_STAGES := 1_floorplan 2_scan_swap 3_pins 4_macros 5_taps 6_pdn 7_global_place 8_scan_stitch 9_repair 10_detail_place
+TOP_COMMON := flow/top/settings.tcl flow/top/load.tcl $(TOP_LANE_VIEWS)/tcr_lane.lef $(TOP_LANE_VIEWS)/tcr_lane_SS.lib
+
+export TOP_BUILD TOP_NETLIST TOP_SDC_FUNC TOP_SDC_SHIFT TOP_LANE_VIEWS
+
+define top_stage
+$(TOP_BUILD)/$(1).odb: flow/top/$(2).tcl $(3) $(TOP_COMMON)
+	@mkdir -p $(TOP_BUILD)/logs
+	$(PNR) -exit flow/top/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@grep -h '^stage \|^floorplan: \|^timing \|^area: ' $(TOP_BUILD)/logs/$(1).log
+endef
+
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)))
+$(eval $(call top_stage,2_scan_swap,scan_swap,$(TOP_BUILD)/1_floorplan.odb flow/scan/swap_flops.tcl))
+$(eval $(call top_stage,3_pins,pins,$(TOP_BUILD)/2_scan_swap.odb))
+$(eval $(call top_stage,4_macros,macros,$(TOP_BUILD)/3_pins.odb))
+$(eval $(call top_stage,5_taps,taps,$(TOP_BUILD)/4_macros.odb))
+$(eval $(call top_stage,6_pdn,pdn,$(TOP_BUILD)/5_taps.odb))
+$(eval $(call top_stage,7_global_place,global_place,$(TOP_BUILD)/6_pdn.odb))
+$(eval $(call top_stage,8_scan_stitch,scan_stitch,$(TOP_BUILD)/7_global_place.odb flow/scan/stitch_chains.tcl))
+$(eval $(call top_stage,9_repair,repair,$(TOP_BUILD)/8_scan_stitch.odb))
+$(eval $(call top_stage,10_detail_place,detail_place,$(TOP_BUILD)/9_repair.odb))
+
+.PHONY: lane-abstract top-floorplan top-place top-clean-layout check-floorplan-top check-floorplan-top-bad \
+  floorplan-top-bad-case
+
+lane-abstract: $(LANE_VIEWS)
+
+top-floorplan: $(TOP_BUILD)/6_pdn.odb
+
+top-place: $(TOP_BUILD)/10_detail_place.odb
+
+top-clean-layout:
+	rm -f $(foreach stage,$(TOP_STAGES),$(TOP_BUILD)/$(stage).odb $(TOP_BUILD)/$(stage).def) $(TOP_BUILD)/chains.txt
+
+check-floorplan-top: $(TOP_BUILD)/10_detail_place.odb
+	$(PYTHON) flow/check_floorplan.py --level top --settings flow/top/settings.tcl \
+	  --def $(TOP_BUILD)/10_detail_place.def --chains $(TOP_BUILD)/chains.txt \
+	  --lef $(TOP_LANE_VIEWS)/tcr_lane.lef
+
+# The bad top case must fail, with every FAIL line that its list expects and no unreadable input.
+check-floorplan-top-bad:
+	@mkdir -p $(TOP_BUILD)
+	@status=0; $(PYTHON) flow/check_floorplan.py --level top \
+	  --settings flow/top/settings.tcl --settings $(FLOORPLAN_CASE)/bad_top_settings.tcl \
+	  --def $(FLOORPLAN_CASE)/bad_top.def --chains $(FLOORPLAN_CASE)/bad_top_chains.txt \
+	  --lef $(FLOORPLAN_CASE)/bad_top_lane.lef \
+	  > $(TOP_BUILD)/check_floorplan_bad.txt 2>&1 || status=$$?; \
+	cat $(TOP_BUILD)/check_floorplan_bad.txt; \
+	missing=0; \
+	while IFS='|' read -r rule fragment; do \
+	  case "$$rule" in ''|'#'*) continue;; esac; \
+	  grep -F "FAIL $$rule: " $(TOP_BUILD)/check_floorplan_bad.txt | grep -qF -- "$$fragment" \
+	    || { echo "bad top case: no FAIL $$rule line with '$$fragment'"; missing=1; }; \
+	done < $(FLOORPLAN_CASE)/expected_top_failures.txt; \
+	if grep -q '^FAIL input' $(TOP_BUILD)/check_floorplan_bad.txt; then missing=1; fi; \
+	if [ $$status -ne 1 ] || [ $$missing -ne 0 ]; then \
+	  echo "bad top case: exit $$status, expected 1 with the listed failures"; exit 1; \
+	fi; \
+	echo "bad top case failed as expected"
+
+floorplan-top-bad-case:
+	$(PYTHON) $(FLOORPLAN_CASE)/make_bad_top.py
+
+# ---------------------------------------------------------------------------
+# Lane back end: clock trees to the final database, the GDS and the routed views
+#
+# These stages follow the placed lane and leave LANE_STAGES, and so the placed
+# abstracts that the top uses, as they are.
+
+LANE_BACK_STAGES := 10_cts 11_cts_repair 12_global_route 13_detail_route 14_final
+LANE_BACK_COMMON := $(LANE_COMMON) flow/lane/scenes.tcl flow/lane/hold_buffers.tcl
+LANE_VIEW_DIR := $(LANE_BUILD)/views
+LANE_ROUTED_VIEWS := $(LANE_VIEW_DIR)/tcr_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/tcr_lane_$(corner).lib)
+LANE_CELL_FLAVOURS := L R SL
+
+define lane_back_stage
+$(LANE_BUILD)/$(1).odb: flow/lane/$(2).tcl $(3) $(LANE_BACK_COMMON) $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT)
+	@mkdir -p $(LANE_BUILD)/logs
+	$(PNR) -exit flow/lane/$(2).tcl > $(LANE_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/$(1).log; exit 1; }
+	@grep -h '^stage \|^timing \|^clock \|^hold all\|^Total \|Number of violations = ' $(LANE_BUILD)/logs/$(1).log | tail -n 20
+endef
+
+$(eval $(call lane_back_stage,10_cts,cts,$(LANE_BUILD)/9_detail_place.odb))
+$(eval $(call lane_back_stage,11_cts_repair,cts_repair,$(LANE_BUILD)/10_cts.odb))
+$(eval $(call lane_back_stage,12_global_route,global_route,$(LANE_BUILD)/11_cts_repair.odb))
+$(eval $(call lane_back_stage,13_detail_route,detail_route,$(LANE_BUILD)/12_global_route.odb))
+$(eval $(call lane_back_stage,14_final,final,$(LANE_BUILD)/13_detail_route.odb))
+
+$(LANE_BUILD)/final.def: $(LANE_BUILD)/14_final.odb
+	@test -f $@
+
+$(LANE_BUILD)/reports/routed_timing.rpt: $(LANE_BUILD)/14_final.odb flow/lane/routed_timing.tcl $(LANE_BACK_COMMON)
+	$(PNR) -exit flow/lane/routed_timing.tcl > $(LANE_BUILD)/logs/routed_timing.log 2>&1 \
+	  || { tail -n 30 $(LANE_BUILD)/logs/routed_timing.log; exit 1; }
+	@grep -h '^timing \|^clock \|^hold ' $(LANE_BUILD)/logs/routed_timing.log
+
+# The GDS is merged from the DEF and the cells' own layouts with the platform's
+# layer map, and the script opens the result again to check it.
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/lane/merge_gds.py
+	$(PYTHON) flow/lane/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,$(LANE_CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(foreach flavour,$(LANE_CELL_FLAVOURS),--cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --out $@
+
+# Views of the routed lane, each from a session of its own
+$(LANE_VIEW_DIR)/tcr_lane.lef: $(LANE_BUILD)/14_final.odb flow/lane/abstract.tcl flow/lane/settings.tcl
+	@mkdir -p $(LANE_BUILD)/logs
+	ABSTRACT_STAGE=14_final ABSTRACT_DIR=$(LANE_VIEW_DIR) ABSTRACT_VIEW=lef $(PNR) -exit flow/lane/abstract.tcl \
+	  > $(LANE_BUILD)/logs/views_lef.log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/views_lef.log; exit 1; }
+	@grep -h '^abstract ' $(LANE_BUILD)/logs/views_lef.log
+
+$(LANE_VIEW_DIR)/tcr_lane_%.lib: $(LANE_BUILD)/14_final.odb flow/lane/abstract.tcl flow/lane/settings.tcl $(LANE_SDC_FUNC)
+	@mkdir -p $(LANE_BUILD)/logs
+	ABSTRACT_STAGE=14_final ABSTRACT_DIR=$(LANE_VIEW_DIR) ABSTRACT_VIEW=$* $(PNR) -exit flow/lane/abstract.tcl \
+	  > $(LANE_BUILD)/logs/views_$*.log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/views_$*.log; exit 1; }
+	@grep -h '^abstract ' $(LANE_BUILD)/logs/views_$*.log
+
+.PHONY: lane-cts lane-route lane-final lane-routed-timing lane-gds lane-views lane-back lane-clean-back
+
+lane-cts: $(LANE_BUILD)/11_cts_repair.odb
+
+lane-route: $(LANE_BUILD)/13_detail_route.odb
+
+lane-final: $(LANE_BUILD)/final.def
+
+lane-routed-timing: $(LANE_BUILD)/reports/routed_timing.rpt
+
+lane-gds: $(LANE_BUILD)/final.gds
+
+lane-views: $(LANE_ROUTED_VIEWS)
+
+lane-back: lane-routed-timing lane-gds lane-views
+
+lane-clean-back:
+	rm -f $(foreach stage,$(LANE_BACK_STAGES),$(LANE_BUILD)/$(stage).odb $(LANE_BUILD)/$(stage).def) \
+	  $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds $(LANE_ROUTED_VIEWS)
+
+# ---------------------------------------------------------------------------
+# Top back end: clock trees to the final database, timing on extracted wires and the GDS
+#
+# The top's tree is balanced to the lane latency that the lane views give, so
+# these stages want the routed lane's views: make them with
+# TOP_LANE_VIEWS=$(LANE_VIEW_DIR).
+
+TOP_BACK_STAGES := 11_cts 12_cts_repair 13_global_route 14_detail_route 15_antenna 16_fill
+TOP_BACK_COMMON := $(TOP_COMMON) flow/top/scenes.tcl flow/top/hold_buffers.tcl $(TOP_LANE_VIEWS)/tcr_lane_FF.lib
+TOP_LANE_GDS ?= $(LANE_BUILD)/final.gds
+
+define top_back_stage
+$(TOP_BUILD)/$(1).odb: flow/top/$(2).tcl $(3) $(TOP_BACK_COMMON) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+	@mkdir -p $(TOP_BUILD)/logs
+	$(PNR) -exit flow/top/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@grep -h '^stage \|^timing \|^clock \|^gate \|^sram clock \|^hold all\|^route \|^antenna \|^area: ' $(TOP_BUILD)/logs/$(1).log | tail -n 40
+endef
+
+$(eval $(call top_back_stage,11_cts,cts,$(TOP_BUILD)/10_detail_place.odb))
+$(eval $(call top_back_stage,12_cts_repair,cts_repair,$(TOP_BUILD)/11_cts.odb))
+$(eval $(call top_back_stage,13_global_route,global_route,$(TOP_BUILD)/12_cts_repair.odb))
+$(eval $(call top_back_stage,14_detail_route,detail_route,$(TOP_BUILD)/13_global_route.odb))
+$(eval $(call top_back_stage,15_antenna,antenna,$(TOP_BUILD)/14_detail_route.odb))
+$(eval $(call top_back_stage,16_fill,fill,$(TOP_BUILD)/15_antenna.odb))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/16_fill.odb
+	@test -f $@
+
+$(TOP_BUILD)/reports/routed_timing.rpt: $(TOP_BUILD)/16_fill.odb flow/top/routed_timing.tcl $(TOP_BACK_COMMON)
+	$(PNR) -exit flow/top/routed_timing.tcl > $(TOP_BUILD)/logs/routed_timing.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/logs/routed_timing.log; exit 1; }
+	@grep -h '^timing \|^clock \|^hold ' $(TOP_BUILD)/logs/routed_timing.log
+
+# The lane's GDS goes in as its macro. The SRAM has no layout and stays an
+# empty cell, which the merge allows by name only.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/top/merge_gds.py $(TOP_LANE_GDS)
+	$(PYTHON) flow/top/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,$(LANE_CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(TOP_LANE_VIEWS)/tcr_lane.lef \
+	  $(foreach flavour,$(LANE_CELL_FLAVOURS),--cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --macro tcr_lane=$(TOP_LANE_GDS) --allow-empty 'fake*' --out $@
+
+.PHONY: top-cts top-route top-final top-routed-timing top-gds top-back top-clean-back
+
+top-cts: $(TOP_BUILD)/12_cts_repair.odb
+
+top-route: $(TOP_BUILD)/14_detail_route.odb
+
+top-final: $(TOP_BUILD)/final.def
+
+top-routed-timing: $(TOP_BUILD)/reports/routed_timing.rpt
+
+top-gds: $(TOP_BUILD)/final.gds
+
+top-back: top-routed-timing top-gds
+
+top-clean-back:
+	rm -f $(foreach stage,$(TOP_BACK_STAGES),$(TOP_BUILD)/$(stage).odb $(TOP_BUILD)/$(stage).def) \
+	  $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds

@@ -1,0 +1,55 @@
+# AGUNG-TCR top level: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 5.0
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["clk_adc*"]
+modes = ["func"]
+period_ns = 2.133
+uncertainty_ns = [0.010, 0.064]
+
+[[timing.clock]]
+name = ["clk_test"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.port]]
+name = ["adc*_data*", "adc*_frame"]
+modes = ["func"]
+input_ns = [0.15, 1.00]
+against = "pin"
+
+[[timing.port]]
+name = ["cfg_*", "sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["eq_*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+# sustained output at 0.45 symbols per polarization per cycle for each lane sample
+[[goal]]
+figure = "symbol_rate_margin"
+value = "bench_symbols_per_kcycle - 450 * bench_samples_per_cycle"
+min = 0

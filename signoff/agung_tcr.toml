@@ -1,0 +1,74 @@
+include = "signoff/agung_tcr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/agung_tcr/synth.v"
+def = "build/agung_tcr/final.def"
+gds = "build/agung_tcr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/agung_tcr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/agung_tcr_shift.sdc"]
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tcr_lane"
+lef = "build/tcr_lane/views/tcr_lane.lef"
+gds = "build/tcr_lane/final.gds"
+lib = { slow = "build/tcr_lane/views/tcr_lane_SS.lib", typical = "build/tcr_lane/views/tcr_lane_TT.lib", fast = "build/tcr_lane/views/tcr_lane_FF.lib" }
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# The lanes' chains of ADC registers end on scan outputs that the functional constraints
+# time on clk_core, so the crossing search sees a path that only shift mode uses.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+reason = "in functional mode a scan output carries the last register of its chain, and nothing reads it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_adc0_n", "rst_adc1_n", "rst_adc2_n", "rst_adc3_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized in the top and in every lane that they reset"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
