@@ -82,3 +82,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc*_n
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_adc*] -to [get_clocks clk_core]
 # Hold between unrelated clocks has no meaning on a scan output in functional mode.
 set_false_path -hold -from [get_clocks clk_adc*] -to [get_clocks clk_core]
+
+# The scan inputs of the lanes' ADC chains reach clk_adcN registers (through each scan
+# flop's SI pin, which scan_en holds off in this mode), so they cross the other way and
+# get the same bound.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc*]
+# Hold between unrelated clocks has no meaning on a scan input in functional mode.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc*]
