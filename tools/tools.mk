@@ -62,3 +62,6 @@ equiv-lane: $(BUILD)/tcr_lane/synth.v
 	  $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
 	  grep -h 'Verdict' run.log || tail -n 15 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence of the placed lane: exit $$status"; exit 1; fi
+
+# scan shift simulation: the simulator runs the generated shift bench in four states
+SCAN_SIM_RUNNER ?= $(SIM) sim --threads 1 --build-threads 2
