@@ -249,7 +249,7 @@ define top_back_stage
 $(TOP_BUILD)/$(1).odb: flow/top/$(2).tcl $(3) $(TOP_BACK_COMMON) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 	@mkdir -p $(TOP_BUILD)/logs
 	$(PNR) -exit flow/top/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
-	@grep -h '^stage \|^timing \|^clock \|^gate \|^sram clock \|^hold all\|^route \|^antenna \|^area: ' $(TOP_BUILD)/logs/$(1).log | tail -n 40
+	@grep -h '^stage \|^timing \|^clock \|^gate \|^sram clock \|^hold all\|^route\|^antenna \|^area: ' $(TOP_BUILD)/logs/$(1).log | tail -n 40
 endef
 
 $(eval $(call top_back_stage,11_cts,cts,$(TOP_BUILD)/10_detail_place.odb))
@@ -294,3 +294,188 @@ top-back: top-routed-timing top-gds
 top-clean-back:
 	rm -f $(foreach stage,$(TOP_BACK_STAGES),$(TOP_BUILD)/$(stage).odb $(TOP_BUILD)/$(stage).def) \
 	  $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+
+# ---------------------------------------------------------------------------
+# Measurements of the built levels, each written to runs/measure-*.csv
+#
+# Every target fails when one of its inputs is missing. MEASURE_PARASITICS=placed
+# lets the timing sessions read a top without its own SPEF or tree, and marks
+# every row it writes.
+
+MEASURE_BUILD := build/measure
+MEASURE_LANE_DEF ?= $(LANE_BUILD)/final.def
+MEASURE_LANE_SPEF ?= $(LANE_BUILD)/final.spef
+MEASURE_LANE_LEF ?= $(LANE_VIEW_DIR)/tcr_lane.lef
+MEASURE_TOP_DEF ?= $(TOP_BUILD)/final.def
+MEASURE_TOP_SPEF ?= $(TOP_BUILD)/final.spef
+MEASURE_PARASITICS ?= required
+MEASURE_THREADS ?= 2
+MEASURE_CASES := tests/cases/measure
+OPENROAD ?= openroad -no_init -no_splash
+
+# The router's SPEF names cells as its own database does, and only the router
+# reads it back in full (openroad left 18,390 lane drivers unannotated), so the
+# timing sessions run in it.
+MEASURE_TIMER ?= $(PNR)
+
+MEASURE_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,$(LANE_CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+export MEASURE_BUILD MEASURE_LANE_DEF MEASURE_LANE_SPEF MEASURE_LANE_LEF MEASURE_TOP_DEF MEASURE_TOP_SPEF \
+  MEASURE_PARASITICS MEASURE_THREADS MEASURE_TIMER OPENROAD
+MEASURE_LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
+export MEASURE_LANE_INSTANCES
+
+.PHONY: measure measure-clocks measure-hold measure-power measure-vt measure-ir flat-timing measure-bad
+
+# Every measurement runs, and any failure fails the target.
+measure:
+	@status=0; for target in measure-clocks measure-hold measure-vt measure-ir flat-timing measure-power; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+measure-clocks:
+	MEASURE_MODES=func flow/measure/sessions.sh clocks runs/measure-clocks.csv
+
+flat-timing:
+	MEASURE_LEVELS=top MEASURE_MODES="func shift" flow/measure/sessions.sh flat_timing runs/measure-flat-timing.csv
+
+measure-hold:
+	$(PYTHON) flow/measure/hold.py --level lane=$(MEASURE_LANE_DEF) --level top=$(MEASURE_TOP_DEF) \
+	  $(addprefix --lef ,$(MEASURE_KIT_LEFS) $(MEASURE_LANE_LEF)) \
+	  --listing $(MEASURE_BUILD)/hold_buffers.txt --out runs/measure-hold.csv
+
+measure-vt:
+	$(PYTHON) flow/measure/cells.py --lane-def $(MEASURE_LANE_DEF) --top-def $(MEASURE_TOP_DEF) \
+	  $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --partition-lef $(MEASURE_LANE_LEF) --out runs/measure-vt.csv
+
+# Sign-off's IR check of each level, from the runs of 'make signoff' or any --out folder
+MEASURE_LANE_SIGNOFF ?= build/signoff/tcr_lane
+MEASURE_TOP_SIGNOFF ?= build/signoff/agung_tcr
+
+measure-ir:
+	$(PYTHON) flow/measure/ir.py --level lane=$(MEASURE_LANE_SIGNOFF) --level top=$(MEASURE_TOP_SIGNOFF) \
+	  --out runs/measure-ir.csv
+
+# The power check of sign-off, run on the idle and the sustained workload of each
+# level with the window of each run taken from its case files.
+MEASURE_POWER := $(MEASURE_BUILD)/power
+MEASURE_POWER_LEVELS := tcr_lane agung_tcr
+
+measure-power:
+	@mkdir -p $(MEASURE_POWER)
+	@for level in $(MEASURE_POWER_LEVELS); do \
+	  for run in idle workload; do \
+	    $(PYTHON) flow/measure/power.py config --include signoff/$$level.toml --name $${level}_$$run \
+	      --run $$run --out $(MEASURE_POWER)/$${level}_$$run.toml || exit 2; \
+	    $(SIGNOFF) run -j $(MEASURE_THREADS) $(MEASURE_POWER)/$${level}_$$run.toml --only power \
+	      --out $(MEASURE_POWER)/$${level}_$$run > $(MEASURE_POWER)/$${level}_$$run.log 2>&1 || true; \
+	    tail -n 1 $(MEASURE_POWER)/$${level}_$$run.log; \
+	  done; \
+	done
+	$(PYTHON) flow/measure/power.py ratio \
+	  --level lane=$(MEASURE_POWER)/tcr_lane_idle/report.json,$(MEASURE_POWER)/tcr_lane_workload/report.json \
+	  --level top=$(MEASURE_POWER)/agung_tcr_idle/report.json,$(MEASURE_POWER)/agung_tcr_workload/report.json \
+	  --out runs/measure-power.csv
+
+# Bad cases: each measurement must fail on its own case as the list expects, and
+# a missing input must fail too.
+MEASURE_BAD_SESSION = MEASURE_LEVEL=lane MEASURE_CORNER=SS MEASURE_MODES=func MEASURE_LANE_DEF= \
+  MEASURE_LANE_NETLIST=$(MEASURE_CASES)/bad_clock_lane.v MEASURE_SDC_FUNC=$(MEASURE_CASES)/bad_clock_lane.sdc
+MEASURE_BAD := $(MEASURE_BUILD)/bad
+
+measure-bad:
+	@mkdir -p $(MEASURE_BAD)
+	@status=0; \
+	flow/measure/expect.sh clocks env $(MEASURE_BAD_SESSION) MEASURE_PARASITICS=none \
+	  MEASURE_OUT=$(MEASURE_BAD)/clocks.csv $(MEASURE_TIMER) -exit flow/measure/clocks.tcl || status=1; \
+	flow/measure/expect.sh clocks_no_spef env $(MEASURE_BAD_SESSION) MEASURE_PARASITICS=required \
+	  MEASURE_LANE_SPEF=$(MEASURE_CASES)/bad_clock_lane.spef \
+	  MEASURE_OUT=$(MEASURE_BAD)/clocks_no_spef.csv $(MEASURE_TIMER) -exit flow/measure/clocks.tcl || status=1; \
+	flow/measure/expect.sh flat_timing env $(MEASURE_BAD_SESSION) MEASURE_PARASITICS=none \
+	  MEASURE_OUT=$(MEASURE_BAD)/flat_timing.csv $(MEASURE_TIMER) -exit flow/measure/flat_timing.tcl || status=1; \
+	flow/measure/expect.sh hold $(PYTHON) flow/measure/hold.py --level lane=$(MEASURE_CASES)/bad_hold_lane.def \
+	  $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --out $(MEASURE_BAD)/hold.csv || status=1; \
+	flow/measure/expect.sh hold_no_tree $(PYTHON) flow/measure/hold.py --level lane=$(MEASURE_CASES)/bad_cells_lane.def \
+	  $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --out $(MEASURE_BAD)/hold_no_tree.csv || status=1; \
+	flow/measure/expect.sh vt $(PYTHON) flow/measure/cells.py --lane-def $(MEASURE_CASES)/bad_cells_lane.def \
+	  --top-def $(MEASURE_CASES)/bad_cells_top.def $(addprefix --lef ,$(MEASURE_KIT_LEFS)) \
+	  --partition-lef $(MEASURE_CASES)/bad_partition.lef --out $(MEASURE_BAD)/vt.csv || status=1; \
+	flow/measure/expect.sh ir $(PYTHON) flow/measure/ir.py --level lane=$(MEASURE_CASES)/bad_ir_lane \
+	  --level top=$(MEASURE_CASES)/bad_ir_top --out $(MEASURE_BAD)/ir.csv || status=1; \
+	flow/measure/expect.sh ir_missing $(PYTHON) flow/measure/ir.py --level lane=$(MEASURE_CASES)/bad_ir_lane \
+	  --level top=$(MEASURE_CASES)/bad_ir_none --out $(MEASURE_BAD)/ir_missing.csv || status=1; \
+	flow/measure/expect.sh power $(PYTHON) flow/measure/power.py ratio \
+	  --level lane=$(MEASURE_CASES)/bad_power_lane_idle/report.json,$(MEASURE_CASES)/bad_power_lane_workload/report.json \
+	  --level top=$(MEASURE_CASES)/bad_power_top_idle/report.json,$(MEASURE_CASES)/bad_power_top_workload/report.json \
+	  --out $(MEASURE_BAD)/power.csv || status=1; \
+	flow/measure/expect.sh power_missing $(PYTHON) flow/measure/power.py ratio \
+	  --level lane=$(MEASURE_CASES)/bad_power_lane_idle/report.json,$(MEASURE_CASES)/bad_power_lane_workload/report.json \
+	  --level top=$(MEASURE_CASES)/bad_power_none/report.json,$(MEASURE_CASES)/bad_power_top_workload/report.json \
+	  --out $(MEASURE_BAD)/power_missing.csv || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation of each level through every chain
+#
+# A stage's netlist is shifted in Verilator with cell models from the kit's Liberty.
+# Both levels run on their routed databases unless the stage variables name another
+# stage. At the top each lane is a box of shift registers with the lengths of the
+# lane's chain list, because the lane run checks its inside. SCAN_SIM_RUNNER, where it
+# is set, names a simulator that builds and runs the bench in one call instead.
+
+SCAN_SIM_DIR ?= build/scansim
+SCAN_SIM_THREADS ?= 2
+LANE_SCAN_STAGE ?= 14_final
+TOP_SCAN_STAGE ?= 16_fill
+SCAN_CASE := tests/cases/scan
+SCAN_LANE_NETLIST := $(SCAN_SIM_DIR)/tcr_lane_$(LANE_SCAN_STAGE).v
+SCAN_TOP_NETLIST := $(SCAN_SIM_DIR)/agung_tcr_$(TOP_SCAN_STAGE).v
+SCAN_SIM_LIBS = $(filter-out %fakeregfile_128x64.lib,$(SLOW_LIBS))
+SCAN_SIM = $(PYTHON) flow/scan/sim/scan_sim.py --threads $(SCAN_SIM_THREADS) $(addprefix --lib ,$(SCAN_SIM_LIBS)) \
+  $(if $(SCAN_SIM_RUNNER),--runner '$(SCAN_SIM_RUNNER)')
+SCAN_LANE_ARGS = --level tcr_lane --netlist $(SCAN_LANE_NETLIST) --test-clock clk_core --test-clock clk_adc --srams 0
+SCAN_TOP_ARGS = --level agung_tcr --chains $(TOP_BUILD)/chains.txt \
+  --lane-netlist $(SCAN_LANE_NETLIST) --lane-chains $(LANE_BUILD)/chains.txt \
+  --model rtl/sim/fakeregfile_128x64.sv --test-clock clk_test \
+  $(addprefix --free-clock ,clk_core clk_adc0 clk_adc1 clk_adc2 clk_adc3) --srams 4
+
+$(SCAN_SIM_DIR)/tcr_lane_%.v: $(LANE_BUILD)/%.odb flow/scan/sim/export_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_SIM_DB=$< SCAN_SIM_NETLIST=$@ $(PNR) -exit flow/scan/sim/export_netlist.tcl \
+	  > $(@:.v=.log) 2>&1 || { tail -n 20 $(@:.v=.log); exit 1; }
+
+$(SCAN_SIM_DIR)/agung_tcr_%.v: $(TOP_BUILD)/%.odb flow/scan/sim/export_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_SIM_DB=$< SCAN_SIM_NETLIST=$@ $(PNR) -exit flow/scan/sim/export_netlist.tcl \
+	  > $(@:.v=.log) 2>&1 || { tail -n 20 $(@:.v=.log); exit 1; }
+
+.PHONY: scan-sim-lane scan-sim-top scan-sim-bad
+
+scan-sim-lane: $(SCAN_LANE_NETLIST) $(LANE_BUILD)/chains.txt
+	$(SCAN_SIM) $(SCAN_LANE_ARGS) --chains $(LANE_BUILD)/chains.txt --out $(SCAN_SIM_DIR)/tcr_lane \
+	  | tee $(SCAN_SIM_DIR)/tcr_lane.txt
+
+scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) $(TOP_BUILD)/chains.txt $(LANE_BUILD)/chains.txt
+	$(SCAN_SIM) $(SCAN_TOP_ARGS) --netlist $(SCAN_TOP_NETLIST) --out $(SCAN_SIM_DIR)/agung_tcr \
+	  | tee $(SCAN_SIM_DIR)/agung_tcr.txt
+
+# Each bad case must be rejected with the lines that its list expects. The lane's chain
+# list has a flop dropped, a pair swapped and a lockup moved. The top's netlist has its
+# SRAM write enables on a scan input, its lanes' test_mode tied low and two lane chains
+# crossed at both ends.
+scan-sim-bad: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) $(TOP_BUILD)/chains.txt $(LANE_BUILD)/chains.txt
+	@mkdir -p $(SCAN_SIM_DIR)/bad
+	$(PYTHON) flow/scan/sim/bad_inputs.py --edits $(SCAN_CASE)/lane_bad.edits \
+	  --chains $(LANE_BUILD)/chains.txt $(SCAN_SIM_DIR)/bad/lane_chains.txt
+	$(PYTHON) flow/scan/sim/bad_inputs.py --edits $(SCAN_CASE)/top_bad.edits \
+	  --netlist $(SCAN_TOP_NETLIST) $(SCAN_SIM_DIR)/bad/agung_tcr.v
+	@status=0; \
+	$(SCAN_SIM) $(SCAN_LANE_ARGS) --chains $(SCAN_SIM_DIR)/bad/lane_chains.txt \
+	  --out $(SCAN_SIM_DIR)/bad/tcr_lane --expect $(SCAN_CASE)/lane_bad.expected \
+	  | tee $(SCAN_SIM_DIR)/bad/tcr_lane.txt || status=1; \
+	$(SCAN_SIM) $(SCAN_TOP_ARGS) --netlist $(SCAN_SIM_DIR)/bad/agung_tcr.v \
+	  --out $(SCAN_SIM_DIR)/bad/agung_tcr --expect $(SCAN_CASE)/top_bad.expected \
+	  | tee $(SCAN_SIM_DIR)/bad/agung_tcr.txt || status=1; \
+	exit $$status

@@ -6,4 +6,4 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+save_image -resolution 0.4 $::env(PICTURE_PNG)
