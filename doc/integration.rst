@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-AGUNG-TCR is a hard block of 262 x 131 um in ASAP7 for one optical head. It
+AGUNG-TCR is a hard block of 281.07 x 140.40 um in ASAP7 for one optical head. It
 takes four ADC lanes on separate forwarded clocks and gives the abutting
 equalizer words of recovered symbols on clk_core, and software drives it
 through in-band packets on clk_core. Inside it are four hardened

@@ -383,13 +383,15 @@ measured from the idle and sustained workloads.
 Floorplan
 ---------
 
-ASAP7 cells average about 0.12 um2 with scan flops, so a lane is about
-2,650 um2 of cells, and 58% utilization needs about 4,570 um2. We plan the
-lane as 53 x 86 um (4,558 um2, 58.1%), taller than wide, because data flows
-from the ADC pins on its south edge to the top at its north edge. A first
-outline of 56 x 90 um would have given only 52%. Cell area grows 8 to 24%
-between synthesis and routing, so the outline is set from the placed area,
-not the synthesized one.
+The plan estimated a lane of about 2,650 um2 of cells at P = 8 (about 0.12
+um2 a cell with scan flops), which at 58% gives about 53 x 86 um, taller than
+wide because data flows from the ADC pins on its south edge to the top at
+its north edge. Cell area grows 8 to 24% between synthesis and routing, so
+the outline is set from the placed area, not the synthesized one. At P = 10
+the placed lane holds 3,040 um2 of cells and taps, so 3,040 / 0.58 = 5,241
+um2, and at the same aspect the core is 56.70 x 92.34 um and the die 57.78 x
+93.42 um (placed utilization 58.3%; the layout scripts derive it again from
+each placement).
 
 ::
 
@@ -397,41 +399,45 @@ not the synthesized one.
     +--------------------------------------------------------------------+
     |      SRAM 0 >       SRAM 1 >      < SRAM 2       < SRAM 3          |
     |                   loop, estimator, derotator,                      |
-    |                   framer, configuration             (strip 39 um)  |
+    |                   framer, configuration           (strip 40.5 um)  |
     |    +----------+    +----------+    +----------+    +----------+    |
     |    |          |    |          |    |          |    |          |    |
     |    |  lane 0  |    |  lane 1  |    |  lane 2  |    |  lane 3  |    |
-    |    |  53 um   |    |          |    |          |    |  86 um   |    |
+    |    |  57.8 um |    |          |    |          |    |  93.4 um |    |
     |    |          |    |          |    |          |    |          |    |
     |    +----------+    +----------+    +----------+    +----------+    |
     |    south channel (6 um): ADC port buffers and clk_adc muxes        |
     +--------------------------------------------------------------------+
                south edge: adc0_ to adc3_, each under its lane
 
-    10 um channels between the lanes and at both ends, 262 x 131 um in all.
+    10 um channels between the lanes and at both ends, 281 x 140 um in all.
     The arrow marks each SRAM's pin edge.
 
 The four lanes sit in a row on the south edge with 10 um channels between
-them and at both ends, which gives a width of 4 x 53 + 5 x 10 = 262 um.
-A 2:1 top is then 131 um high. Under the lanes a 6 um south channel holds
-the top's ADC port buffers and the clk_adc muxes, so each lane's ADC pins
-face the matching group of top ports. Above the lanes the strip is
-131 - 86 - 6 = 39 um high. All channels are under the 12 um limit.
+them and at both ends, which gives a width of 4 x 57.78 + 5 x 10 = 281.1 um
+(281.07 um on the site grid). A 2:1 top is then 140.40 um high. Under the
+lanes a 6 um south channel holds the top's ADC port buffers and the clk_adc
+muxes, so each lane's ADC pins face the matching group of top ports. Above
+the lanes the strip is 140.40 - 0.54 - 5.94 - 93.42 = 40.50 um high. All
+channels are under the 12 um limit (9.9 to 10.0 um as placed).
 
 Each SRAM (8.36 x 33.6 um, pins on M4 along the west long edge as the kit
 draws it) stands upright in the strip above its lane, flush with the north
 core edge, with its pin edge facing the centre of the die. The SRAMs of
-lanes 0 and 1, in the west half, are therefore mirrored. That leaves 39 -
-33.6 = 5.4 um under each SRAM for its halo. If the strip cannot hold an SRAM
+lanes 0 and 1, in the west half, are therefore mirrored. That leaves 6.86 um
+under each SRAM for its 3.24 um of keep-out. If the strip cannot hold an SRAM
 with its halo, the lanes are made wider and lower, never the halo smaller.
 Each ``tcr_deskew`` sits at its SRAM's pin edge, and the loop, estimator,
 derotator, framer and configuration sit in the centre under the north-edge
 ports.
 
-The top's area outside the lanes is 34,322 - 4 x 4,558 = 16,090 um2, which
-holds its 2,400 um2 of cells and 1,124 um2 of SRAM, about 22% in all. The
-top is sized by the row of lanes, not by its logic, so it has room for
-repeaters and hold buffers near the lane pins.
+The top's area outside the lanes is about 39,460 - 4 x 5,398 = 17,870 um2,
+which holds its 5,871 um2 of placed cells and 1,124 um2 of SRAM, about 39%.
+The top's logic came out about 2.4 times the plan's 2,400 um2 (the count by
+hand missed the loop's three gain multiplies and the derotator's multiplies),
+and the estimator and loop filter spread over the strip above lanes 0 and 3.
+The top is still sized by the row of lanes, so it keeps room for repeaters
+and hold buffers near the lane pins.
 
 Routing uses M1 to M5 in a lane and M1 to M7 in the top. M8 and M9 carry
 power only.
