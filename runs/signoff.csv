@@ -1,0 +1,16 @@
+name,figure,value
+tcr_lane,bench_samples_per_cycle,10
+tcr_lane,bench_symbols_per_kcycle,4501
+tcr_lane,cell_area_um2,3138.52
+tcr_lane,core_area_um2,5235.68
+tcr_lane,die_area_um2,5397.81
+tcr_lane,excepted_endpoints,196
+tcr_lane,exceptions,10
+tcr_lane,hold_slack_ns,0.007897
+tcr_lane,max_delays_ns,1
+tcr_lane,period_ns,1
+tcr_lane,power_mw,12.6683
+tcr_lane,setup_slack_ns,0.030348
+tcr_lane,synth_cells,17648
+tcr_lane,timed_endpoints,13236
+tcr_lane,wire_length_um,104023
