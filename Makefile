@@ -87,10 +87,10 @@ cells: synth-lane synth-top
 function: function-lane function-top
 
 function-lane:
-	$(SIGNOFF) run -j $(THREADS) signoff/tcr_lane.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run -j $(THREADS) signoff/tcr_lane.toml --only lock,design,bench,mutants,coverage
 
 function-top:
-	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr.toml --only lock,design,bench,mutants,coverage
 
 early-lane: $(LANE_LAST).odb
 	$(SIGNOFF) run -j $(THREADS) signoff/tcr_lane.toml --early $(LANE_LAST).def

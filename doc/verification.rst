@@ -93,3 +93,15 @@ hold time, and the hold slack of every ADC input must be positive at both
 corners in the sign-off timing runs. The clk_core and clk_adc insertion and
 skew targets, the hold-buffer record, the idle power ratio and the summed IR
 drop are measured by the project's own scripts on the routed databases.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2f33749``, the last commit that changed ``rtl/``.
+At the freeze the bench passes all eleven runs bit for bit against the model,
+coverage reaches 99.1% of lines and 97.5% of branches at the top and 100% of
+both in the lane, and the routed lane passes its whole sign-off but for the
+mutant score, which is a matter of the bench. From here on an RTL change
+needs a reason from a report, a review case or a failing test, and is
+recorded in ``runs/`` with it. Coverage joins the sign-off checks that CI
+runs at both levels.
