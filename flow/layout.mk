@@ -88,13 +88,14 @@ $(LANE_BUILD)/tcr_lane_%.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb flow/lane
 	  > $(LANE_BUILD)/logs/abstract_$*.log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/abstract_$*.log; exit 1; }
 	@grep -h '^abstract ' $(LANE_BUILD)/logs/abstract_$*.log
 
-# The top is placed on the lanes' abstracts. TOP_LANE_VIEWS may point at other views,
-# such as those of an earlier lane run.
+# The top is placed on the routed lane's views, whose LEF equals the placed lane's
+# and whose timing carries the lane's clock tree. TOP_LANE_VIEWS=$(LANE_BUILD) takes
+# the placed lane's abstracts instead, for a top that starts before the lane is routed.
 TOP_BUILD ?= build/agung_tcr
 TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 TOP_SDC_FUNC ?= constraints/agung_tcr_func.sdc
 TOP_SDC_SHIFT ?= constraints/agung_tcr_shift.sdc
-TOP_LANE_VIEWS ?= $(LANE_BUILD)
+TOP_LANE_VIEWS ?= $(LANE_BUILD)/views
 TOP_STAGES := 1_floorplan 2_scan_swap 3_pins 4_macros 5_taps 6_pdn 7_global_place 8_scan_stitch 9_repair 10_detail_place
 TOP_COMMON := flow/top/settings.tcl flow/top/load.tcl $(TOP_LANE_VIEWS)/tcr_lane.lef $(TOP_LANE_VIEWS)/tcr_lane_SS.lib
 

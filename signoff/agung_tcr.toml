@@ -61,11 +61,33 @@ from = ["*"]
 to = ["scan_out*"]
 reason = "in functional mode a scan output carries the last register of its chain, and nothing reads it"
 
+# The lanes are hardened, so at this level their reset pins and chain inputs are
+# pins of a block, whose own sign-off run checks the synchronizers behind them.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_adc0_n", "rst_adc1_n", "rst_adc2_n", "rst_adc3_n"]
+to = ["u_lane*.rst_*"]
+modes = ["func"]
+reason = "each lane synchronizes its own resets in every domain that they reset, which the lane's own run checks"
+
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_adc0_n", "rst_adc1_n", "rst_adc2_n", "rst_adc3_n"]
+from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, synchronized in the top and in every lane that they reset"
+reason = "asynchronous reset pin, synchronized in the top's core domain"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "a lane chain's input reaches only scan flops' SI pins, which scan_en = 0 keeps from being captured in functional mode"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.smp_count", "u_lane*.lane_blocks"]
+modes = ["func"]
+reason = "the bits of these lane outputs that the lane's view gives no clock are constants (lane_blocks[0] is 0, and smp_count[2:1] reads 10 at P = 10, since a block has 4 or 5 on-time samples)"
 
 [[inserted]]
 hold = { scan_en = 0 }

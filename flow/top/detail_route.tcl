@@ -1,0 +1,27 @@
+# Top detailed route
+set previous_stage 13_global_route
+source flow/top/load.tcl
+source flow/top/scenes.tcl
+set_thread_count $back_end_threads
+set ::clock_tree_built 1
+read_scenes
+
+set report_dir $build_dir/reports
+set congestion_report $report_dir/global_route_congestion.rpt
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  error "detail route: the global route overflows, see $congestion_report"
+}
+estimate_parasitics -global_routing
+foreach scene [scene_names] {
+  set slack [worst_slack -max -scene $scene]
+  if {$slack < $route_setup_floor} {
+    error "detail route: setup slack $slack ps at $scene, under the floor of $route_setup_floor ps"
+  }
+}
+
+detailed_route -output_drc $report_dir/detail_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set violations [llength [regexp -all -inline {violation type} [read [set drc [open $report_dir/detail_route_drc.rpt]]]]]
+close $drc
+puts "route: $violations violations after detailed routing"
+
+write_stage 14_detail_route
