@@ -655,9 +655,33 @@ then 4.5 symbols per polarization per cycle (4,500 per 1,000 cycles), an
 ADC word holds 20 samples, and an output word 10 symbols. The top's own
 share comes out above the plan because the loop's three gain multiplies, the
 estimator's window and the derotator's 40 multiplies are larger than the
-count by hand assumed, while the lane is smaller. Per-module counts of the
-project's synthesis script, with every register kept, are in the run table
-(``runs/``).
+count by hand assumed, while the lane is smaller.
+
+The project's synthesis script (``make cells``, every register kept, lanes
+synthesized alone and held as black boxes at the top) then gave these counts
+per module at P = 10:
+
+======================= ======= =========== =======================
+module                  cells   registers   share of its level
+======================= ======= =========== =======================
+``lane_capture``        2,858   1,476       16%
+``lane_interp``         12,703  1,443       72%
+``lane_ted``            1,837   327         10%
+``lane_control``        51      21          0.3%
+``tcr_lane``            17,648  3,267
+``tcr_timing_loop``     9,929   1,558       30%
+``tcr_phase_est``       7,454   1,283       23%
+``tcr_derotator``       7,045   362         22%
+``tcr_symbols``         1,694   389         5%
+``tcr_deskew`` (four)   3,275   608         10%
+``tcr_config``          974     272         3%
+``tcr_framer``          383     141         1%
+``tcr_ring_control``    313     64          1%
+``tcr_scheduler``       187     52          0.6%
+``tcr_clocking``        29      4           0.1%
+``agung_tcr`` own       32,592  4,733
+total                   103,180
+======================= ======= =========== =======================
 
 References
 ----------
