@@ -45,7 +45,7 @@ endif
 LANE_LAST := $(LANE_BUILD)/$(lastword $(LANE_STAGES))
 equiv-lane: $(LANE_LAST).odb
 
-.PHONY: cases bench synth-lane synth-top cells function function-lane function-top early-lane early-top ci signoff
+.PHONY: cases bench synth-lane synth-top cells function function-lane function-top early-lane early-top ci signoff signoff-lane signoff-top handoff
 
 # test inputs and bench
 cases:
@@ -104,8 +104,34 @@ ci: function cells lane-place equiv-lane early-lane early-top \
 
 # Whole sign-off, outside CI. The top's layout ends at detailed placement for now, so
 # after the lane's run this names what the top still lacks and fails.
-signoff: synth-lane synth-top lane-back
+# Whole rebuild and sign-off of both levels: the lane to GDS and its views, the top
+# on them to GDS, the sign-off command on each level (the lane first, whose run the
+# top's levels check reads), the project's own measurements and scan simulations,
+# and the hand-off views. Run it as make -k signoff, so that one miss hides no other.
+signoff: signoff-lane signoff-top measure flat-timing scan-sim-lane scan-sim-top handoff
+
+signoff-lane: lane-back
 	$(SIGNOFF) run -j $(THREADS) signoff/tcr_lane.toml
-	@echo "make signoff: the top has no clock tree, routing, final database or GDS yet,"
-	@echo "so agung_tcr cannot be signed off"
-	@exit 1
+
+signoff-top: top-back signoff-lane
+	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr.toml
+
+# hand-off views of both levels, built and never committed
+HANDOFF := $(BUILD)/handoff
+TOP_VIEW_CORNERS := SS TT FF
+
+handoff: lane-back top-back
+	@mkdir -p $(HANDOFF)/tcr_lane $(HANDOFF)/agung_tcr
+	cp $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.spef $(LANE_ROUTED_VIEWS) \
+	  constraints/tcr_lane_func.sdc constraints/tcr_lane_shift.sdc $(HANDOFF)/tcr_lane/
+	EXPORT_DB=$(LANE_BUILD)/final.odb EXPORT_NETLIST=$(HANDOFF)/tcr_lane/tcr_lane.v \
+	  $(PNR) -exit flow/export_netlist.tcl > $(HANDOFF)/tcr_lane/netlist.log 2>&1
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef \
+	  constraints/agung_tcr_func.sdc constraints/agung_tcr_shift.sdc $(HANDOFF)/agung_tcr/
+	EXPORT_DB=$(TOP_BUILD)/final.odb EXPORT_NETLIST=$(HANDOFF)/agung_tcr/agung_tcr.v \
+	  $(PNR) -exit flow/export_netlist.tcl > $(HANDOFF)/agung_tcr/netlist.log 2>&1
+	for view in lef $(TOP_VIEW_CORNERS); do \
+	  ABSTRACT_VIEW=$$view ABSTRACT_DIR=$(HANDOFF)/agung_tcr $(PNR) -exit flow/top/abstract.tcl \
+	    > $(HANDOFF)/agung_tcr/abstract_$$view.log 2>&1 || exit 1; \
+	done
+	ls -l $(HANDOFF)/tcr_lane $(HANDOFF)/agung_tcr
