@@ -63,7 +63,8 @@
       "+test=skew",
       "+test=drift",
       "+test=phase",
-      "+test=config"
+      "+test=config",
+      "+test=config +variant=test_mode"
     ]
   },
   "spec": "doc/",

@@ -162,7 +162,9 @@ idle).
 The loop copies NOM_STEP, NOM_RATIO, RATE_SLOPE, LOOP_GAIN and DRIFT_HOLD when
 each acquisition ends and keeps the copy until the next one. A write to any of them while the loop is tracking therefore takes effect
 at the next acquisition, and the running loop never sees a half-written
-value. EVENTS bits are set by the hardware and cleared by writing 1. When a
+value. EVENTS bits are set by the hardware and cleared by writing 1. Bit 12 is set
+by every ADC reset, also by one that is still asserted when a core reset ends,
+as at power-up. When a
 write clears a bit in the same cycle in which the hardware sets it, the bit
 stays set.
 
@@ -230,7 +232,7 @@ Entering idle:
    samples.
 2. Each lane's ADC gate enable is cleared. The sequencer waits until every
    lane reports its ADC gate closed, so no more words can arrive.
-3. After the last acknowledgement the scheduler goes on draining for 32
+3. After the last acknowledgement the scheduler goes on draining for 16
    cycles, so that the words still crossing the synchronizers are read too,
    and then stops. After another 32 cycles, with every FIFO empty and every
    valid low, the lanes' core gates close, and then the top's gates.

@@ -76,6 +76,10 @@ skew              1,024 ADC samples of skew, a lane started late and a drift ram
 drift             fixed lane drifts of 0.1 and 0.5 output samples (R2)
 phase             the phase and loop-output case of R1, with a +50 ppm symbol offset
 config            packets with ``sts_ready`` held low, malformed and unknown packets
+config, test mode the config case with ``+variant=test_mode``: ``test_mode`` is 1,
+                  the design follows clk_test and ignores clk_core, and the status,
+                  FIFO overflow and underflow and sticky clearing are checked
+                  around ADC resets and a core reset
 ================= ==============================================================
 
 The loop latencies are measured by ``tests/latency``, which looks inside the

@@ -94,3 +94,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+[[coverage.exclude]]
+module = "tcr_power_sequencer"
+text = ["default: state_d = RUNNING;"]
+reason = "state_q is reset to RUNNING and loaded only from state_d, which always names one of the declared states, so no input reaches the default arm"

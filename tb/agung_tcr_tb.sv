@@ -26,6 +26,23 @@ module agung_tcr_tb;
   localparam int FAIL_LIMIT = 20;
   localparam int INIT_CORE_RELEASE = 16;
   localparam int DRAIN_MAX = 300;
+  localparam int ADC_PRE_PROBE = 20;
+  localparam int ADC_PRE_HOLD = 45;
+  localparam int SLIP_LIMIT = 8;
+  localparam int POWER_POLL_MAX = 60;
+
+  // clk_test runs in every run, and only the test-mode run selects it
+  localparam int TEST_PERIOD_PS = 10000;
+
+  // test-mode run, in clk_test cycles
+  localparam int TM_CYCLES = 560;
+  localparam int TM_IN_RESET_PROBE = 100;
+  localparam int TM_ADC_RELEASE = 150;
+  localparam int TM_RUNNING_PROBE = 260;
+  localparam int TM_ADC_RESET = 280;
+  localparam int TM_CLEAR_PROBE = 310;
+  localparam int TM_CORE_RESET = 380;
+  localparam int TM_CORE_RELEASE = 400;
 
   // packet codes
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -76,6 +93,11 @@ module agung_tcr_tb;
   localparam logic [7:0] CK_DEPTH01 = 8'd6;
   localparam logic [7:0] CK_DEPTH23 = 8'd7;
   localparam logic [7:0] CK_EVENTS = 8'd8;
+  localparam logic [7:0] CK_SLIP01 = 8'd9;
+  localparam logic [7:0] CK_SLIP23 = 8'd10;
+  localparam logic [7:0] CK_SLIP01_DRIFT = 8'd11;
+  localparam logic [7:0] CK_SLIP23_DRIFT = 8'd12;
+  localparam logic [7:0] CK_POWER = 8'd13;
 
   typedef struct packed {
     logic [31:0] header;
@@ -269,6 +291,10 @@ module agung_tcr_tb;
   int                total_words;
   bit                show_eq;
   bit                show_cfg;
+  bit                eq_hold_valid;
+  logic [EQ_DATA_W-1:0] eq_last;
+  bit                sts_hold_valid;
+  logic [31:0]       sts_last;
 
   // probes
   bit                tracking_probe_done [0:SEGMENTS_MAX-1];
@@ -278,6 +304,16 @@ module agung_tcr_tb;
   int                idle_probe_at;
   int                adc_probe_at;
   int                adc_probe_lane;
+  int                adc_pre_probe_at;
+  int                power_target;
+  int                power_reads;
+  bit                power_between;
+
+  // test-mode run
+  string             variant;
+  bit                test_mode_run;
+  int                bench_period_ps;
+  bit                fifo_overrun;
 
   // reporting
   function automatic void fail(string what);
@@ -489,6 +525,11 @@ module agung_tcr_tb;
       end
 
     adc_end_cycle = adc_word_cycle(adc_count);
+    for (int i = 0; i < adc_event_count; i++)
+      if (adc_event_kind[i] == 8 && adc_event_time[i] > 0) begin
+        adc_pre_probe_at = adc_word_cycle(adc_event_time[i]) - ADC_PRE_PROBE;
+        break;
+      end
     if (test_name == "workload") begin
       if (window_first == 0 && window_last == 0)
         fail("the workload case gives no throughput window");
@@ -501,6 +542,56 @@ module agung_tcr_tb;
     $display("BENCH run %s: %0d ADC words a lane, %0d expected words in %0d segments, %0d events, %0d cycles",
              test_name, adc_count, expected_count, segment_count, lines, run_cycles);
   endtask
+
+  // In test mode every clock root takes clk_test, so the ADC words arrive at the core's
+  // rate, twice what it can drain, and every FIFO overruns once its ADC reset is released.
+  // The overrun laps the pointers, so credits also meet an empty FIFO and every lane
+  // reports an underflow too, and the release itself counts as a loss of frame. Once the
+  // ADC resets are asserted again, the lanes' sticky bits must clear and stay clear.
+  // clk_core keeps running and must change nothing. The run keeps the case folder but
+  // replaces its stimulus: zero ADC words, no frame marker, no output word, and one core
+  // reset.
+  function automatic void test_mode_setup();
+    segment_count = 0;
+    expected_count = 0;
+    run_cycles = TM_CYCLES;
+    window_first = 0;
+    window_last = 0;
+    adc_end_cycle = 0;
+    adc_pre_probe_at = -1;
+    adc_event_count = 0;
+    core_event_count = 2;
+    core_event_kind[0] = 1;
+    core_event_time[0] = TM_CORE_RESET;
+    core_event_kind[1] = 2;
+    core_event_time[1] = TM_CORE_RELEASE;
+    core_release_in_file = 0;
+    adc_clock_run = 0;
+    $display("BENCH test mode: clk_test at every clock root, %0d cycles of it, the case's stimulus unused", run_cycles);
+  endfunction
+
+  function automatic void test_mode_probes();
+    if (cycle == TM_IN_RESET_PROBE)
+      probe_read(A_STATUS, CK_PLAIN, 32'h0000_FF00, 32'hFFFF_FFFF);
+    if (cycle == TM_ADC_RELEASE) begin
+      rst_adc_n = 4'hF;
+      fifo_overrun = 1;
+    end
+    if (cycle == TM_RUNNING_PROBE) begin
+      probe_read(A_STATUS, CK_PLAIN, 32'h0000_0F00, 32'hFFFF_FFFF);
+      probe_read(A_EVENTS, CK_EVENTS, EV_OVERFLOW | EV_UNDERFLOW | EV_LOST_FRAME, EV_HARDWARE | 32'hFFF8_E000);
+    end
+    if (cycle == TM_ADC_RESET) begin
+      rst_adc_n = 4'h0;
+      fifo_overrun = 0;
+    end
+    if (cycle == TM_CLEAR_PROBE) begin
+      probe_write(A_EVENTS, EV_HARDWARE);
+      probe_pause(20, 0);
+      probe_read(A_STATUS, CK_PLAIN, 32'h0000_FF00, 32'hFFFF_FFFF);
+      probe_read(A_EVENTS, CK_EVENTS, 32'h0, EV_HARDWARE | 32'hFFF8_E000);
+    end
+  endfunction
 
   // register model
   function automatic void model_reset();
@@ -559,6 +650,11 @@ module agung_tcr_tb;
           idle_close_at = cycle + IDLE_DRAIN;
           idle_probe_at = cycle + 300;
         end
+        if (data[0] != model_run) begin
+          power_target = data[0] ? 0 : 2;
+          power_reads = 0;
+          power_between = 0;
+        end
         model_run = data[0];
       end
       A_EVENTS: begin
@@ -590,6 +686,8 @@ module agung_tcr_tb;
     for (int lane = 0; lane < 4; lane++)
       if (!lanes_reset_since_clear[lane])
         mask[lane] = 1'b1;
+    if (fifo_overrun)
+      mask = mask & ~(EV_OVERFLOW | EV_UNDERFLOW);
     if (hardware_clean) begin
       mask = mask | EV_LOST_FRAME;
       value[12] = lost_frame_since_clear;
@@ -780,6 +878,7 @@ module agung_tcr_tb;
     model_reset();
     disrupted = 1;
     reset_close_at = cycle + RESET_DRAIN;
+    power_target = -1;
   endfunction
 
   // the segment rule on one output word
@@ -907,6 +1006,66 @@ module agung_tcr_tb;
     end
   endfunction
 
+  // Until the drift trackers run, every lane adds the NCO's step to its own seed phase, so
+  // it is at most one carry ahead: 0 or 1, never less than a lane with a smaller seed phase,
+  // and 0 for a lane of skew 0. Later a lane moves only by its own drift, which in these
+  // cases stays well inside SLIP_LIMIT samples.
+  function automatic void slip_check(int first_lane, logic [31:0] value, bit before_drift);
+    int slip [2];
+    int skew [2];
+    logic [23:0] phase [2];
+    logic [31:0] skew_value;
+
+    slip[0] = int'($signed(value[11:0]));
+    slip[1] = int'($signed(value[27:16]));
+    skew_value = first_lane == 0 ? skew01_value : skew23_value;
+    skew[0] = int'(skew_value[10:0]);
+    skew[1] = int'(skew_value[26:16]);
+    for (int i = 0; i < 2; i++) begin
+      phase[i] = 24'(longint'(skew[i]) * longint'(nom_step_at_segment));
+      if (slip[i] > SLIP_LIMIT || slip[i] < -SLIP_LIMIT)
+        fail($sformatf("SLIP: lane %0d reads %0d samples", first_lane + i, slip[i]));
+    end
+    if (!before_drift)
+      return;
+    for (int i = 0; i < 2; i++) begin
+      if (slip[i] < 0 || slip[i] > 1 || (skew[i] == 0 && slip[i] != 0))
+        fail($sformatf("SLIP: lane %0d reads %0d before the drift trackers run (skew %0d)",
+                       first_lane + i, slip[i], skew[i]));
+    end
+    if ((phase[0] > phase[1] && slip[0] < slip[1]) || (phase[1] > phase[0] && slip[1] < slip[0])
+        || (phase[0] == phase[1] && slip[0] != slip[1]))
+      fail($sformatf("SLIP: lanes %0d and %0d read %0d and %0d with seed phases %h and %h",
+                     first_lane, first_lane + 1, slip[0], slip[1], phase[0], phase[1]));
+  endfunction
+
+  // Entering idle, STATUS reads power state 1 and then 2, with every ADC gate closed, and
+  // leaving it 3 and then 0, with every gate open again. The loop is in acquisition throughout.
+  function automatic void power_check(logic [31:0] value);
+    int state;
+    int between;
+    state = int'(value[3:2]);
+    between = power_target == 2 ? 1 : 3;
+    if (power_target < 0)
+      return;
+    if (state != between && state != power_target) begin
+      fail($sformatf("STATUS reads power state %0d on the way to %0d", state, power_target));
+      power_target = -1;
+      return;
+    end
+    if (state != 0 && value[1:0] != 2'd0)
+      fail($sformatf("STATUS reads loop state %0d in power state %0d", value[1:0], state));
+    if (state == between) begin
+      power_between = 1;
+      return;
+    end
+    if (!power_between)
+      fail($sformatf("STATUS reads power state %0d with no transition seen", state));
+    if (value[11:8] != (state == 2 ? 4'h0 : 4'hF))
+      fail($sformatf("STATUS reads ADC gates %b in power state %0d", value[11:8], state));
+    power_target = -1;
+  endfunction
+
   function automatic void judge_value(answer_t answer, logic [31:0] value);
     logic [15:0] expected_count_value;
     if (((value ^ answer.value) & answer.mask) != 0)
@@ -932,6 +1091,11 @@ module agung_tcr_tb;
       CK_SKEW23: skew23_value = value;
       CK_DEPTH01: depth01_value = value;
       CK_DEPTH23: skew_depth_check(value);
+      CK_SLIP01: slip_check(0, value, 1);
+      CK_SLIP23: slip_check(2, value, 1);
+      CK_SLIP01_DRIFT: slip_check(0, value, 0);
+      CK_SLIP23_DRIFT: slip_check(2, value, 0);
+      CK_POWER: power_check(value);
       default: ;
     endcase
   endfunction
@@ -1042,6 +1206,21 @@ module agung_tcr_tb;
         fail($sformatf("no status answer within %0d cycles (expected %h)", ANSWER_MAX, answer_queue[0].header));
     end
 
+    // eq_data and sts_data change only with a new word
+    if (in_reset) begin
+      eq_hold_valid = 0;
+      sts_hold_valid = 0;
+    end else begin
+      if (eq_hold_valid && !eq_valid && eq_data !== eq_last)
+        fail($sformatf("eq_data changed from %h to %h with eq_valid low", eq_last, eq_data));
+      if (sts_hold_valid && !sts_valid && sts_data !== sts_last)
+        fail($sformatf("sts_data changed from %h to %h with sts_valid low", sts_last, sts_data));
+      eq_hold_valid = 1;
+      sts_hold_valid = 1;
+    end
+    eq_last = eq_data;
+    sts_last = sts_data;
+
     // output words
     if (cycle == reset_close_at || cycle == idle_close_at)
       stream_closed = 1;
@@ -1067,6 +1246,8 @@ module agung_tcr_tb;
         probe_events_read();
         probe_read(A_STATUS, CK_PLAIN, 32'h0, 32'h0000_000E);
         probe_read(A_ACQUISITIONS, CK_ACQ_AFTER_RESET);
+        probe_read(A_SLIP01, CK_PLAIN, 32'h0, 32'hFFFF_FFFF);
+        probe_read(A_SLIP23, CK_PLAIN, 32'h0, 32'hFFFF_FFFF);
       end else begin
         note("reset values not read, a case event is near");
       end
@@ -1086,6 +1267,13 @@ module agung_tcr_tb;
         probe_read(A_SKEW23, CK_SKEW23, 32'h0, 32'h0);
         probe_read(A_DEPTH01, CK_DEPTH01, 32'h0, 32'h0);
         probe_read(A_DEPTH23, CK_DEPTH23, 32'h0, 32'h0);
+        if (drift_hold_at_segment >= 1000 && cycle - drift_hold_write_cycle > 4000) begin
+          probe_read(A_SLIP01, CK_SLIP01, 32'h0, 32'hF000_F000);
+          probe_read(A_SLIP23, CK_SLIP23, 32'h0, 32'hF000_F000);
+        end else begin
+          probe_read(A_SLIP01, CK_SLIP01_DRIFT, 32'h0, 32'hF000_F000);
+          probe_read(A_SLIP23, CK_SLIP23_DRIFT, 32'h0, 32'hF000_F000);
+        end
         probe_read(A_ACQUISITIONS, CK_ACQ);
         probe_events_read();
         probe_write(A_EVENTS, 32'hFFFF_FFFF);
@@ -1096,8 +1284,23 @@ module agung_tcr_tb;
       end
     end
 
+    if (test_mode_run)
+      test_mode_probes();
+
+    // STATUS through a power transition, one read at a time
+    if (power_target >= 0 && !current_active && probe_queue.size() == 0 && answer_queue.size() == 0
+        && event_queue.size() == 0 && !release_pending) begin
+      if (power_reads == POWER_POLL_MAX) begin
+        fail($sformatf("power state %0d not reached in %0d reads of STATUS", power_target, POWER_POLL_MAX));
+        power_target = -1;
+      end else begin
+        probe_read(A_STATUS, CK_POWER);
+        power_reads++;
+      end
+    end
+
     // malformed packets and waiting requests, once in the config run
-    if (test_name == "config" && !config_sequence_done && tracking_probes > 0 && current_segment >= 0
+    if (test_name == "config" && !test_mode_run && !config_sequence_done && tracking_probes > 0 && current_segment >= 0
         && !disrupted && cycle - segment_first_cycle[current_segment] >= 300
         && quiet(1200) && !current_active && probe_queue.size() == 0) begin
       config_sequence_done = 1;
@@ -1115,16 +1318,34 @@ module agung_tcr_tb;
       end
     end
 
-    // an ADC domain in reset shows in STATUS
+    // A read just before an ADC reset must answer with the value it found, however long
+    // its answer waits, so the answer is held past the loss of frame.
+    if (cycle == adc_pre_probe_at) begin
+      if (current_segment >= 0 && tracking_probe_done[current_segment] && !disrupted && !stream_broken
+          && quiet(ADC_PRE_HOLD + 20) && !current_active && probe_queue.size() == 0 && event_queue.size() == 0
+          && answer_queue.size() == 0) begin
+        hold_until = cycle + ADC_PRE_HOLD;
+        probe_tracking_status(0, 0);
+      end else begin
+        note("STATUS not read before the ADC reset, the stream is disrupted or the port is busy");
+      end
+    end
+
+    // An ADC domain in reset shows in STATUS. In run mode the loop is back in acquisition
+    // with no marker seen, because the lane in reset keeps clearing them.
     if (cycle == adc_probe_at) begin
-      if (!in_reset && !release_pending && !current_active && event_queue.size() == 0)
-        probe_read(A_STATUS, CK_PLAIN, 32'(1 << (12 + adc_probe_lane)), 32'(1 << (12 + adc_probe_lane)));
-      else
+      if (!in_reset && !release_pending && !current_active && event_queue.size() == 0) begin
+        if (model_run && run_intent)
+          probe_read(A_STATUS, CK_PLAIN, 32'(1 << (12 + adc_probe_lane)) | 32'h0000_0F00, 32'hFFFF_FFFF);
+        else
+          probe_read(A_STATUS, CK_PLAIN, 32'(1 << (12 + adc_probe_lane)), 32'(1 << (12 + adc_probe_lane)));
+      end else begin
         note("ADC reset state not read, the configuration port is busy");
+      end
     end
 
     // near the end: events since the last clear and the acquisition count
-    if (!late_probe_done && cycle == run_cycles - 400) begin
+    if (!late_probe_done && !test_mode_run && cycle == run_cycles - 400) begin
       late_probe_done = 1;
       if (quiet(350) && !current_active && event_queue.size() == 0) begin
         bit tracking;
@@ -1138,6 +1359,8 @@ module agung_tcr_tb;
                                 && since > 2 * int'(drift_hold_at_segment) + 100,
                                 1);
           probe_read(A_ACQUISITIONS, CK_ACQ);
+          probe_read(A_SLIP01, CK_SLIP01_DRIFT, 32'h0, 32'hF000_F000);
+          probe_read(A_SLIP23, CK_SLIP23_DRIFT, 32'h0, 32'hF000_F000);
         end
       end else begin
         note("late probe skipped, a case event is near");
@@ -1156,6 +1379,10 @@ module agung_tcr_tb;
     // requests queue up behind answers that wait
     probe_pause(1, 1);
     hold_until = cycle + 60;
+
+    // A data word whose top byte is the write opcode must not be taken for a header.
+    probe_write(A_EVENTS, 32'h0100_0000);
+    probe_write(A_EVENTS, 32'h0100_0000);
     probe_read(A_ID);
     probe_raw({8'h00, 8'h00, 8'h00, A_ID}, 0, 32'h0);
     probe_raw({8'h03, 8'h00, 8'h00, A_CONTROL}, 0, 32'h0);
@@ -1317,7 +1544,7 @@ module agung_tcr_tb;
         && stream_position < segment_end[current_segment] && cycle < adc_end_cycle
         && cycle - last_word_cycle > WORD_GAP_MAX)
       fail($sformatf("the last segment stopped at cycle %0d with ADC data still arriving", last_word_cycle));
-    if (test_name == "config" && !config_sequence_done)
+    if (test_name == "config" && !test_mode_run && !config_sequence_done)
       fail("the configuration sequence found no quiet tracking period to run in");
     if (tracking_probes == 0 && segment_count > 0)
       fail("no segment could be probed for status, skew and depth");
@@ -1354,6 +1581,13 @@ module agung_tcr_tb;
     forever begin
       #(low_ps * 1ps) clk_core = 1'b1;
       #(high_ps * 1ps) clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic test_clock();
+    forever begin
+      #((TEST_PERIOD_PS / 2) * 1ps) clk_test = 1'b1;
+      #((TEST_PERIOD_PS / 2) * 1ps) clk_test = 1'b0;
     end
   endtask
 
@@ -1424,7 +1658,10 @@ module agung_tcr_tb;
     drain = 0;
     forever begin
       drive_cycle();
-      @(posedge clk_core);
+      if (test_mode_run)
+        @(posedge clk_test);
+      else
+        @(posedge clk_core);
       sample_cycle();
       if (fails >= FAIL_LIMIT) begin
         $display("BENCH FAIL stopped after %0d failures", fails);
@@ -1437,14 +1674,17 @@ module agung_tcr_tb;
         end
         drain++;
       end
-      @(negedge clk_core);
+      if (test_mode_run)
+        @(negedge clk_test);
+      else
+        @(negedge clk_core);
       cycle++;
     end
   endtask
 
   task automatic watchdog();
     longint limit_ps;
-    limit_ps = (longint'(run_cycles) + DRAIN_MAX + 1000) * longint'(core_period_ps);
+    limit_ps = (longint'(run_cycles) + DRAIN_MAX + 1000) * longint'(bench_period_ps);
     #(limit_ps * 1ps);
     fail("watchdog: the run did not end in time");
     finish_run();
@@ -1511,6 +1751,15 @@ module agung_tcr_tb;
     idle_probe_at = -1;
     adc_probe_at = -1;
     adc_probe_lane = 0;
+    adc_pre_probe_at = -1;
+    power_target = -1;
+    power_reads = 0;
+    power_between = 0;
+    fifo_overrun = 0;
+    eq_hold_valid = 0;
+    sts_hold_valid = 0;
+    eq_last = '0;
+    sts_last = 32'h0;
     segments_started = 0;
     acq_baseline = 16'h0;
     acq_baseline_segments = 0;
@@ -1531,6 +1780,12 @@ module agung_tcr_tb;
       fail("no +test=NAME given");
       finish_run();
     end
+    if (!$value$plusargs("variant=%s", variant))
+      variant = "";
+    test_mode_run = variant == "test_mode";
+    if (variant != "" && !test_mode_run)
+      fail($sformatf("unknown +variant=%s", variant));
+    test_mode = test_mode_run;
     show_eq = $test$plusargs("show_eq");
     show_cfg = $test$plusargs("show_cfg");
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1538,21 +1793,28 @@ module agung_tcr_tb;
     core_period_ps = int'(period_ns * 1000.0);
     if (core_period_ps < 100)
       fail($sformatf("+period_ns=%f is too short", period_ns));
+    bench_period_ps = test_mode_run ? TEST_PERIOD_PS : core_period_ps;
     if (!$value$plusargs("case_root=%s", case_dir))
       case_dir = "tests/cases";
     case_dir = {case_dir, "/", test_name};
 
     load_case();
+    if (test_mode_run)
+      test_mode_setup();
     if (fails != 0)
       finish_run();
 
     fork
       core_clock();
-      adc_clock();
-      adc_driver();
+      test_clock();
       core_loop();
       watchdog();
     join_none
+    if (!test_mode_run)
+      fork
+        adc_clock();
+        adc_driver();
+      join_none
   end
 
 endmodule
