@@ -17,3 +17,4 @@ top-001,32592 cells 4733 flops (lanes as placed views),5185x516,10_detail_place,
 top-002,32592 cells 4733 flops (lanes as placed views),5185x516,10_detail_place (scan_in into the lanes' ADC chains bounded),0,0,71.0,20.7,,not run,not run,5871.0,41.2,top-002-scan-input-bound.rst
 007,17648 cells 3267 flops,1050x342,14_final (75 ps clk_test source latency on clk_core in shift; not kept),0,0,,,,0,not run,,,007-shift-clock-offset.rst
 top-003,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (routed; whole sign-off),0,0,43.8,8.4,6.3,0,0,5927,73.8,top-003-back-end.rst
+top-004,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (whole sign-off recorded; IR VSS 2.502%),0,0,43.8,8.4,6.3,0,0,5927,73.8,top-004-whole-signoff-recorded.rst

@@ -1,4 +1,20 @@
 name,figure,value
+agung_tcr,bench_samples_per_cycle,10
+agung_tcr,bench_symbols_per_kcycle,4501
+agung_tcr,cell_area_um2,5927.35
+agung_tcr,core_area_um2,39008.2
+agung_tcr,die_area_um2,39462.2
+agung_tcr,excepted_endpoints,82
+agung_tcr,exceptions,10
+agung_tcr,hold_slack_ns,0.006271
+agung_tcr,max_delays_ns,1
+agung_tcr,period_ns,1
+agung_tcr,power_mw,117.057
+agung_tcr,setup_slack_ns,0.04384
+agung_tcr,symbol_rate_margin,1
+agung_tcr,synth_cells,32584
+agung_tcr,timed_endpoints,21664
+agung_tcr,wire_length_um,300734
 tcr_lane,bench_samples_per_cycle,10
 tcr_lane,bench_symbols_per_kcycle,4501
 tcr_lane,cell_area_um2,3138.52
