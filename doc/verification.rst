@@ -15,17 +15,17 @@ Case files
 Each run named ``+test=NAME`` reads the folder ``tests/cases/NAME/``. All
 files are for ``$readmemh``, one value per line.
 
-============== =====================================================================
-file           lines
-============== =====================================================================
-``meta.hex``   32-bit values: 0 ADC words per lane, 1 expected words, 2 events,
-               3 core cycles to run, 4 and 5 the first and last core cycle of the
-               throughput window (0 if none), 6 the clk_adc period in ps, 7 P
-``adcN.hex``   one ADC word per clk_adc cycle of lane N from time 0, as
-               ``{3'b0, frame, data}`` (4P+1 hex digits)
-``events.hex`` 64-bit values ``{kind[15:0], arg[15:0], time[31:0]}`` in time order
+================ ===================================================================
+file             lines
+================ ===================================================================
+``meta.hex``     32-bit values: 0 ADC words per lane, 1 expected words, 2 events,
+                 3 core cycles to run, 4 and 5 the first and last core cycle of the
+                 throughput window (0 if none), 6 the clk_adc period in ps, 7 P
+``adcN.hex``     one ADC word per clk_adc cycle of lane N from time 0, as
+                 ``{3'b0, frame, data}`` (4P+1 hex digits)
+``events.hex``   64-bit values ``{kind[15:0], arg[15:0], time[31:0]}`` in time order
 ``expected.hex`` one output word per line, ``{segment[3:0], eq_data}``
-============== =====================================================================
+================ ===================================================================
 
 All four ADC clocks start at time 0 with the same phase, so the words of the
 four lanes reach the core in the same cycles and the lock-step pairing is the
