@@ -102,7 +102,7 @@ proc report_scene_timing {report_dir prefix} {
 #
 # The arrivals are those of the port budgets (midway between early and
 # late at each register), so the mean printed here is the latency that the
-# top balances to. They come from the sign-off SDC helper, which the
+# top balances to. They come from the sign-off SDC procedures, which the
 # constraints have loaded by then.
 proc report_clock_trees {report_dir prefix} {
   set built [expr {[info exists ::clock_tree_built] ? $::clock_tree_built : 0}]
