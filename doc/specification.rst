@@ -393,6 +393,12 @@ um2, and at the same aspect the core is 56.70 x 92.34 um and the die 57.78 x
 93.42 um (placed utilization 58.3%; the layout scripts derive it again from
 each placement).
 
+The 58% is the floorplan's figure, and the requirements hold it on the
+placed design, which the floorplan check in CI reads (58.3% at run 005).
+After placement the clock tree, the hold buffers (907 in run 006d) and the
+repairs after the tree add about 106 um2, so the routed lane reads 60.5%.
+That figure is reported beside the placed one and is no target.
+
 ::
 
              north edge: eq_, cfg_, sts_, clk_core at the centre
@@ -648,6 +654,12 @@ level               planned       P = 8         P = 10
 ``agung_tcr`` own   20,000        27,016        27,776
 total               108,000       88,944        106,812
 =================== ============= ============= =============
+
+The size check of each level's sign-off allows its netlist to grow by half
+over a planned figure. The locked limits set that figure at twice each
+level's first estimate (44,000 for a lane, 40,000 for the top's own cells),
+because synthesis settings alone move the count by that much, so the check
+bounds the netlist and does not restate the estimates in the table above.
 
 P = 10 brings the total nearest 108,000 (1,200 cells short, against 19,000
 at P = 8), so ``tcr_pkg::LANE_SAMPLES`` is 10. The sustained output target is

@@ -1,6 +1,9 @@
 # AGUNG-TCR top level: limits from the specification
 kind = "block"
 kit = "asap7"
+# cells is the size check's planned figure, which it allows to grow by half. It is set at
+# twice this level's own estimate of about 20,000, because synthesis settings alone move
+# the count by that much, so it bounds the netlist and does not restate the estimate.
 cells = 40000
 
 [limits]
@@ -53,3 +56,9 @@ output_ns = [0.0, 0.35]
 figure = "symbol_rate_margin"
 value = "bench_symbols_per_kcycle - 450 * bench_samples_per_cycle"
 min = 0
+
+# outline at RTL freeze: four lanes and five 10 um channels across, twice as wide as high, 281.07 x 140.40 um
+[[goal]]
+figure = "die_area_um2"
+min = 38670
+max = 40250

@@ -1,6 +1,9 @@
 # AGUNG-TCR lane partition: limits from the specification
 kind = "block"
 kit = "asap7"
+# cells is the size check's planned figure, which it allows to grow by half. It is set at
+# twice this level's own estimate of about 22,000, because synthesis settings alone move
+# the count by that much, so it bounds the netlist and does not restate the estimate.
 cells = 44000
 
 [limits]
@@ -27,3 +30,9 @@ name = ["clk_test"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at RTL freeze: 1,050 sites by 342 rows of core at 58% placed utilization, 57.78 x 93.42 um
+[[goal]]
+figure = "die_area_um2"
+min = 5290
+max = 5510
