@@ -42,6 +42,7 @@ include tools/tools.mk
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 endif
+include flow/hold_record.mk flow/handoff.mk
 LANE_LAST := $(LANE_BUILD)/$(lastword $(LANE_STAGES))
 equiv-lane: $(LANE_LAST).odb
 

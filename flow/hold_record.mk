@@ -1,0 +1,1 @@
+# Hold-fix record of both levels, per corner
