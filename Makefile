@@ -36,6 +36,17 @@ TOP_RTL := $(call rtl_of,design.json)
 LANE_RTL := $(call rtl_of,designs/tcr_lane.json)
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 
+# Stages are redone when their inputs' content changes, not their dates. Each input
+# has a checksum stamp under build/stamps that is rewritten only when the checksum
+# changes, and make sees a stamp that it did not rewrite as unchanged.
+STAMP_DIR := $(BUILD)/stamps
+content = $(foreach file,$(1),$(STAMP_DIR)/$(file).sum)
+source_of = $(patsubst $(STAMP_DIR)/%.sum,%,$(1))
+
+$(STAMP_DIR)/%.sum: %
+	@mkdir -p $(@D)
+	@sum=$$(sha1sum < $<); if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+
 # tools, then the lane layout, whose rules name them
 LANE_BUILD ?= $(BUILD)/tcr_lane
 include tools/tools.mk
@@ -59,24 +70,24 @@ bench:
 synth-lane: $(BUILD)/tcr_lane/synth.v
 synth-top: $(BUILD)/agung_tcr/synth.v
 
-$(BUILD)/tcr_lane/rtl.f: designs/tcr_lane.json
+$(BUILD)/tcr_lane/rtl.f: $(call content,designs/tcr_lane.json)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(LANE_RTL) > $@
 
-$(BUILD)/agung_tcr/rtl.f: design.json
+$(BUILD)/agung_tcr/rtl.f: $(call content,design.json)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TOP_RTL) > $@
 
 # The lane is synthesized alone. The top holds it as a black box, since it is hardened.
-$(BUILD)/tcr_lane/synth.v: $(BUILD)/tcr_lane/rtl.f $(LANE_RTL) $(RTL_INCLUDES) \
-    constraints/tcr_lane_func.sdc tools/synth.tcl
+$(BUILD)/tcr_lane/synth.v: $(call content,$(BUILD)/tcr_lane/rtl.f $(LANE_RTL) $(RTL_INCLUDES) \
+    constraints/tcr_lane_func.sdc tools/synth.tcl)
 	@test -f $(SIGNOFF_SDC_PROCS) || { echo "no sign-off SDC procedures at $(SIGNOFF_SDC_PROCS)"; exit 1; }
-	$(call synthesize,tcr_lane,$<,constraints/tcr_lane_func.sdc,rst_core_n rst_adc_n,)
+	$(call synthesize,tcr_lane,$(call source_of,$<),constraints/tcr_lane_func.sdc,rst_core_n rst_adc_n,)
 
-$(BUILD)/agung_tcr/synth.v: $(BUILD)/agung_tcr/rtl.f $(TOP_RTL) $(RTL_INCLUDES) \
-    constraints/agung_tcr_func.sdc tools/synth.tcl
+$(BUILD)/agung_tcr/synth.v: $(call content,$(BUILD)/agung_tcr/rtl.f $(TOP_RTL) $(RTL_INCLUDES) \
+    constraints/agung_tcr_func.sdc tools/synth.tcl)
 	@test -f $(SIGNOFF_SDC_PROCS) || { echo "no sign-off SDC procedures at $(SIGNOFF_SDC_PROCS)"; exit 1; }
-	$(call synthesize,agung_tcr,$<,constraints/agung_tcr_func.sdc,rst_core_n rst_adc0_n rst_adc1_n rst_adc2_n rst_adc3_n,tcr_lane)
+	$(call synthesize,agung_tcr,$(call source_of,$<),constraints/agung_tcr_func.sdc,rst_core_n rst_adc0_n rst_adc1_n rst_adc2_n rst_adc3_n,tcr_lane)
 
 # The top's count holds each lane once, as a black box.
 cells: synth-lane synth-top
@@ -116,23 +127,3 @@ signoff-lane: lane-back
 
 signoff-top: top-back signoff-lane
 	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr.toml
-
-# hand-off views of both levels, built and never committed
-HANDOFF := $(BUILD)/handoff
-TOP_VIEW_CORNERS := SS TT FF
-
-handoff: lane-back top-back
-	@mkdir -p $(HANDOFF)/tcr_lane $(HANDOFF)/agung_tcr
-	cp $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.spef $(LANE_ROUTED_VIEWS) \
-	  constraints/tcr_lane_func.sdc constraints/tcr_lane_shift.sdc $(HANDOFF)/tcr_lane/
-	EXPORT_DB=$(LANE_BUILD)/final.odb EXPORT_NETLIST=$(HANDOFF)/tcr_lane/tcr_lane.v \
-	  $(PNR) -exit flow/export_netlist.tcl > $(HANDOFF)/tcr_lane/netlist.log 2>&1
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef \
-	  constraints/agung_tcr_func.sdc constraints/agung_tcr_shift.sdc $(HANDOFF)/agung_tcr/
-	EXPORT_DB=$(TOP_BUILD)/final.odb EXPORT_NETLIST=$(HANDOFF)/agung_tcr/agung_tcr.v \
-	  $(PNR) -exit flow/export_netlist.tcl > $(HANDOFF)/agung_tcr/netlist.log 2>&1
-	for view in lef $(TOP_VIEW_CORNERS); do \
-	  ABSTRACT_VIEW=$$view ABSTRACT_DIR=$(HANDOFF)/agung_tcr $(PNR) -exit flow/top/abstract.tcl \
-	    > $(HANDOFF)/agung_tcr/abstract_$$view.log 2>&1 || exit 1; \
-	done
-	ls -l $(HANDOFF)/tcr_lane $(HANDOFF)/agung_tcr

@@ -13,7 +13,7 @@ LANE_COMMON := flow/lane/settings.tcl flow/lane/load.tcl
 export LANE_BUILD LANE_NETLIST LANE_SDC_FUNC LANE_SDC_SHIFT PLATFORM_DIR
 
 define lane_stage
-$(LANE_BUILD)/$(1).odb: flow/lane/$(2).tcl $(3) $(LANE_COMMON)
+$(LANE_BUILD)/$(1).odb: $(call content,flow/lane/$(2).tcl $(3) $(LANE_COMMON))
 	@mkdir -p $(LANE_BUILD)/logs
 	$(PNR) -exit flow/lane/$(2).tcl > $(LANE_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/$(1).log; exit 1; }
 	@grep -h '^stage ' $(LANE_BUILD)/logs/$(1).log
@@ -76,13 +76,13 @@ LANE_ABSTRACT_STAGE ?= $(lastword $(LANE_STAGES))
 LANE_CORNERS := SS TT FF
 LANE_VIEWS := $(LANE_BUILD)/tcr_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/tcr_lane_$(corner).lib)
 
-$(LANE_BUILD)/tcr_lane.lef: $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb flow/lane/abstract.tcl flow/lane/settings.tcl
+$(LANE_BUILD)/tcr_lane.lef: $(call content,$(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb flow/lane/abstract.tcl flow/lane/settings.tcl)
 	@mkdir -p $(LANE_BUILD)/logs
 	ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_VIEW=lef $(PNR) -exit flow/lane/abstract.tcl \
 	  > $(LANE_BUILD)/logs/abstract_lef.log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/abstract_lef.log; exit 1; }
 	@grep -h '^abstract ' $(LANE_BUILD)/logs/abstract_lef.log
 
-$(LANE_BUILD)/tcr_lane_%.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb flow/lane/abstract.tcl flow/lane/settings.tcl $(LANE_SDC_FUNC)
+$(LANE_BUILD)/tcr_lane_%.lib: $(call content,$(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb flow/lane/abstract.tcl flow/lane/settings.tcl $(LANE_SDC_FUNC))
 	@mkdir -p $(LANE_BUILD)/logs
 	ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_VIEW=$* $(PNR) -exit flow/lane/abstract.tcl \
 	  > $(LANE_BUILD)/logs/abstract_$*.log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/abstract_$*.log; exit 1; }
@@ -102,7 +102,7 @@ TOP_COMMON := flow/top/settings.tcl flow/top/load.tcl $(TOP_LANE_VIEWS)/tcr_lane
 export TOP_BUILD TOP_NETLIST TOP_SDC_FUNC TOP_SDC_SHIFT TOP_LANE_VIEWS
 
 define top_stage
-$(TOP_BUILD)/$(1).odb: flow/top/$(2).tcl $(3) $(TOP_COMMON)
+$(TOP_BUILD)/$(1).odb: $(call content,flow/top/$(2).tcl $(3) $(TOP_COMMON))
 	@mkdir -p $(TOP_BUILD)/logs
 	$(PNR) -exit flow/top/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 	@grep -h '^stage \|^floorplan: \|^timing \|^area: ' $(TOP_BUILD)/logs/$(1).log
@@ -173,7 +173,7 @@ LANE_ROUTED_VIEWS := $(LANE_VIEW_DIR)/tcr_lane.lef $(foreach corner,$(LANE_CORNE
 LANE_CELL_FLAVOURS := L R SL
 
 define lane_back_stage
-$(LANE_BUILD)/$(1).odb: flow/lane/$(2).tcl $(3) $(LANE_BACK_COMMON) $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT)
+$(LANE_BUILD)/$(1).odb: $(call content,flow/lane/$(2).tcl $(3) $(LANE_BACK_COMMON) $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT))
 	@mkdir -p $(LANE_BUILD)/logs
 	$(PNR) -exit flow/lane/$(2).tcl > $(LANE_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/$(1).log; exit 1; }
 	@grep -h '^stage \|^timing \|^clock \|^hold all\|^Total \|Number of violations = ' $(LANE_BUILD)/logs/$(1).log | tail -n 20
@@ -185,31 +185,31 @@ $(eval $(call lane_back_stage,12_global_route,global_route,$(LANE_BUILD)/11_cts_
 $(eval $(call lane_back_stage,13_detail_route,detail_route,$(LANE_BUILD)/12_global_route.odb))
 $(eval $(call lane_back_stage,14_final,final,$(LANE_BUILD)/13_detail_route.odb))
 
-$(LANE_BUILD)/final.def: $(LANE_BUILD)/14_final.odb
+$(LANE_BUILD)/final.def: $(call content,$(LANE_BUILD)/14_final.odb)
 	@test -f $@
 
-$(LANE_BUILD)/reports/routed_timing.rpt: $(LANE_BUILD)/14_final.odb flow/lane/routed_timing.tcl $(LANE_BACK_COMMON)
+$(LANE_BUILD)/reports/routed_timing.rpt: $(call content,$(LANE_BUILD)/14_final.odb flow/lane/routed_timing.tcl $(LANE_BACK_COMMON))
 	$(PNR) -exit flow/lane/routed_timing.tcl > $(LANE_BUILD)/logs/routed_timing.log 2>&1 \
 	  || { tail -n 30 $(LANE_BUILD)/logs/routed_timing.log; exit 1; }
 	@grep -h '^timing \|^clock \|^hold ' $(LANE_BUILD)/logs/routed_timing.log
 
 # The GDS is merged from the DEF and the cells' own layouts with the platform's
 # layer map, and the script opens the result again to check it.
-$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/lane/merge_gds.py
-	$(PYTHON) flow/lane/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(LANE_BUILD)/final.gds: $(call content,$(LANE_BUILD)/final.def flow/lane/merge_gds.py)
+	$(PYTHON) flow/lane/merge_gds.py --def $(call source_of,$<) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach flavour,$(LANE_CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	  $(foreach flavour,$(LANE_CELL_FLAVOURS),--cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --out $@
 
 # Views of the routed lane, each from a session of its own
-$(LANE_VIEW_DIR)/tcr_lane.lef: $(LANE_BUILD)/14_final.odb flow/lane/abstract.tcl flow/lane/settings.tcl
+$(LANE_VIEW_DIR)/tcr_lane.lef: $(call content,$(LANE_BUILD)/14_final.odb flow/lane/abstract.tcl flow/lane/settings.tcl)
 	@mkdir -p $(LANE_BUILD)/logs
 	ABSTRACT_STAGE=14_final ABSTRACT_DIR=$(LANE_VIEW_DIR) ABSTRACT_VIEW=lef $(PNR) -exit flow/lane/abstract.tcl \
 	  > $(LANE_BUILD)/logs/views_lef.log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/views_lef.log; exit 1; }
 	@grep -h '^abstract ' $(LANE_BUILD)/logs/views_lef.log
 
-$(LANE_VIEW_DIR)/tcr_lane_%.lib: $(LANE_BUILD)/14_final.odb flow/lane/abstract.tcl flow/lane/settings.tcl $(LANE_SDC_FUNC)
+$(LANE_VIEW_DIR)/tcr_lane_%.lib: $(call content,$(LANE_BUILD)/14_final.odb flow/lane/abstract.tcl flow/lane/settings.tcl $(LANE_SDC_FUNC))
 	@mkdir -p $(LANE_BUILD)/logs
 	ABSTRACT_STAGE=14_final ABSTRACT_DIR=$(LANE_VIEW_DIR) ABSTRACT_VIEW=$* $(PNR) -exit flow/lane/abstract.tcl \
 	  > $(LANE_BUILD)/logs/views_$*.log 2>&1 || { tail -n 30 $(LANE_BUILD)/logs/views_$*.log; exit 1; }
@@ -247,7 +247,7 @@ TOP_BACK_COMMON := $(TOP_COMMON) flow/top/scenes.tcl flow/top/hold_buffers.tcl $
 TOP_LANE_GDS ?= $(LANE_BUILD)/final.gds
 
 define top_back_stage
-$(TOP_BUILD)/$(1).odb: flow/top/$(2).tcl $(3) $(TOP_BACK_COMMON) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+$(TOP_BUILD)/$(1).odb: $(call content,flow/top/$(2).tcl $(3) $(TOP_BACK_COMMON) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))
 	@mkdir -p $(TOP_BUILD)/logs
 	$(PNR) -exit flow/top/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 	@grep -h '^stage \|^timing \|^clock \|^gate \|^sram clock \|^hold all\|^route\|^antenna \|^area: ' $(TOP_BUILD)/logs/$(1).log | tail -n 40
@@ -260,18 +260,18 @@ $(eval $(call top_back_stage,14_detail_route,detail_route,$(TOP_BUILD)/13_global
 $(eval $(call top_back_stage,15_antenna,antenna,$(TOP_BUILD)/14_detail_route.odb))
 $(eval $(call top_back_stage,16_fill,fill,$(TOP_BUILD)/15_antenna.odb))
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/16_fill.odb
+$(TOP_BUILD)/final.def: $(call content,$(TOP_BUILD)/16_fill.odb)
 	@test -f $@
 
-$(TOP_BUILD)/reports/routed_timing.rpt: $(TOP_BUILD)/16_fill.odb flow/top/routed_timing.tcl $(TOP_BACK_COMMON)
+$(TOP_BUILD)/reports/routed_timing.rpt: $(call content,$(TOP_BUILD)/16_fill.odb flow/top/routed_timing.tcl $(TOP_BACK_COMMON))
 	$(PNR) -exit flow/top/routed_timing.tcl > $(TOP_BUILD)/logs/routed_timing.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/logs/routed_timing.log; exit 1; }
 	@grep -h '^timing \|^clock \|^hold ' $(TOP_BUILD)/logs/routed_timing.log
 
 # The lane's GDS goes in as its macro. The SRAM has no layout and stays an
 # empty cell, which the merge allows by name only.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/top/merge_gds.py $(TOP_LANE_GDS)
-	$(PYTHON) flow/top/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(TOP_BUILD)/final.gds: $(call content,$(TOP_BUILD)/final.def flow/top/merge_gds.py $(TOP_LANE_GDS))
+	$(PYTHON) flow/top/merge_gds.py --def $(call source_of,$<) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach flavour,$(LANE_CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(TOP_LANE_VIEWS)/tcr_lane.lef \
@@ -442,14 +442,14 @@ SCAN_TOP_ARGS = --level agung_tcr --chains $(TOP_BUILD)/chains.txt \
   --model rtl/sim/fakeregfile_128x64.sv --test-clock clk_test \
   $(addprefix --free-clock ,clk_core clk_adc0 clk_adc1 clk_adc2 clk_adc3) --srams 4
 
-$(SCAN_SIM_DIR)/tcr_lane_%.v: $(LANE_BUILD)/%.odb flow/scan/sim/export_netlist.tcl
+$(SCAN_SIM_DIR)/tcr_lane_%.v: $(call content,$(LANE_BUILD)/%.odb flow/scan/sim/export_netlist.tcl)
 	@mkdir -p $(@D)
-	SCAN_SIM_DB=$< SCAN_SIM_NETLIST=$@ $(PNR) -exit flow/scan/sim/export_netlist.tcl \
+	SCAN_SIM_DB=$(call source_of,$<) SCAN_SIM_NETLIST=$@ $(PNR) -exit flow/scan/sim/export_netlist.tcl \
 	  > $(@:.v=.log) 2>&1 || { tail -n 20 $(@:.v=.log); exit 1; }
 
-$(SCAN_SIM_DIR)/agung_tcr_%.v: $(TOP_BUILD)/%.odb flow/scan/sim/export_netlist.tcl
+$(SCAN_SIM_DIR)/agung_tcr_%.v: $(call content,$(TOP_BUILD)/%.odb flow/scan/sim/export_netlist.tcl)
 	@mkdir -p $(@D)
-	SCAN_SIM_DB=$< SCAN_SIM_NETLIST=$@ $(PNR) -exit flow/scan/sim/export_netlist.tcl \
+	SCAN_SIM_DB=$(call source_of,$<) SCAN_SIM_NETLIST=$@ $(PNR) -exit flow/scan/sim/export_netlist.tcl \
 	  > $(@:.v=.log) 2>&1 || { tail -n 20 $(@:.v=.log); exit 1; }
 
 .PHONY: scan-sim-lane scan-sim-top scan-sim-bad
