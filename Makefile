@@ -57,7 +57,8 @@ include flow/hold_record.mk flow/handoff.mk
 LANE_LAST := $(LANE_BUILD)/$(lastword $(LANE_STAGES))
 equiv-lane: $(LANE_LAST).odb
 
-.PHONY: cases bench synth-lane synth-top cells function function-lane function-top early-lane early-top ci signoff signoff-lane signoff-top handoff
+.PHONY: cases bench synth-lane synth-top cells function function-lane function-top early-lane early-top ci signoff signoff-lane signoff-top \
+  release release-lane release-top
 
 # test inputs and bench
 cases:
@@ -114,16 +115,27 @@ early-top: $(BUILD)/agung_tcr/synth.v
 ci: function cells lane-place equiv-lane early-lane early-top \
     check-floorplan-lane check-floorplan-bad
 
-# Whole sign-off, outside CI. The top's layout ends at detailed placement for now, so
-# after the lane's run this names what the top still lacks and fails.
 # Whole rebuild and sign-off of both levels: the lane to GDS and its views, the top
 # on them to GDS, the sign-off command on each level (the lane first, whose run the
 # top's levels check reads), the project's own measurements and scan simulations,
-# and the hand-off views. Run it as make -k signoff, so that one miss hides no other.
+# and the hand-off views. Run it as make -k signoff, so that one miss hides no other,
+# and with SIGNOFF_FLAGS=--record to write the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-lane signoff-top measure flat-timing scan-sim-lane scan-sim-top handoff
 
 signoff-lane: lane-back
-	$(SIGNOFF) run -j $(THREADS) signoff/tcr_lane.toml
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/tcr_lane.toml
 
 signoff-top: top-back signoff-lane
-	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr.toml
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/agung_tcr.toml
+
+# The release bars on the build that make signoff left, each level into a folder of
+# its own, so that the top's levels check still reads the lane's whole run.
+release: release-lane release-top
+
+release-lane:
+	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/tcr_lane signoff/tcr_lane.toml
+
+release-top:
+	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/agung_tcr signoff/agung_tcr.toml

@@ -77,15 +77,22 @@ set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc*_n}]
 
 # lane chains of ADC registers
-# Only the scan outputs of the lanes' ADC chains cross from clk_adcN into clk_core at
-# this level. They get the lanes' own crossing bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_adc*] -to [get_clocks clk_core]
-# Hold between unrelated clocks has no meaning on a scan output in functional mode.
-set_false_path -hold -from [get_clocks clk_adc*] -to [get_clocks clk_core]
+# Lane n's chains 0 to 3 hold its clk_adc registers, and they end on the scan
+# ports 8n to 8n + 3. Those ports are the only paths between clk_adcN and clk_core
+# at this level, so the bound and the hold exceptions name them and nothing else.
+set adc_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+  scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[24] scan_in[25] scan_in[26] scan_in[27]}]
+set adc_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+  scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[24] scan_out[25] scan_out[26] scan_out[27]}]
 
-# The scan inputs of the lanes' ADC chains reach clk_adcN registers (through each scan
-# flop's SI pin, which scan_en holds off in this mode), so they cross the other way and
-# get the same bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc*]
+# A chain's scan output follows the last clk_adcN register of its chain. It gets
+# the lanes' own crossing bound of one clk_core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_adc*] -to $adc_chain_outputs
+# Hold between unrelated clocks has no meaning on a scan output in functional mode.
+set_false_path -hold -from [get_clocks clk_adc*] -to $adc_chain_outputs
+
+# A chain's scan input reaches clk_adcN registers only through scan flops' SI pins,
+# which scan_en holds off in this mode, and gets the same bound the other way.
+set_max_delay 1000 -ignore_clock_latency -from $adc_chain_inputs -to [get_clocks clk_adc*]
 # Hold between unrelated clocks has no meaning on a scan input in functional mode.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc*]
+set_false_path -hold -from $adc_chain_inputs -to [get_clocks clk_adc*]

@@ -1,10 +1,21 @@
 # tcr_lane, scan shift mode (ps, fF)
 
 # clk_test
-# The top's test muxes put clk_test on both of our clock ports, so one clock has two sources.
-create_clock -name clk_test -period 10000 [get_ports {clk_core clk_adc}]
-set_clock_uncertainty -setup 300 [get_clocks clk_test]
-set_clock_uncertainty -hold 10 [get_clocks clk_test]
+# The top's test muxes put clk_test on both of our clock ports. Each port gets a clock of
+# its own, in phase with the other, so that paths between them can be given a window.
+create_clock -name clk_test -period 10000 [get_ports clk_core]
+create_clock -name clk_test_adc -period 10000 [get_ports clk_adc]
+set_clock_uncertainty -setup 300 [get_clocks {clk_test clk_test_adc}]
+set_clock_uncertainty -hold 10 [get_clocks {clk_test clk_test_adc}]
+
+# The top brings clk_test to our two pins through different trees and balances them
+# with a chain of its tree buffers, to within a few ps at every corner. Paths between
+# the two pins' trees get 10 ps more either way, so that any difference of up to 10 ps
+# at the pins, early or late, is covered at each corner.
+set_clock_uncertainty -from [get_clocks clk_test_adc] -to [get_clocks clk_test] -setup 310
+set_clock_uncertainty -from [get_clocks clk_test_adc] -to [get_clocks clk_test] -hold 20
+set_clock_uncertainty -from [get_clocks clk_test] -to [get_clocks clk_test_adc] -setup 310
+set_clock_uncertainty -from [get_clocks clk_test] -to [get_clocks clk_test_adc] -hold 20
 
 # mode straps
 # Shift mode holds both test pins high: every chain shifts and every clock gate is open.

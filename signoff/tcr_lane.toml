@@ -26,6 +26,16 @@ role = "typical"
 name = "FF"
 role = "fast"
 
+# In shift mode clk_test comes in on both clock pins, and the shift constraints give
+# the clk_adc pin a clock of its own so that paths between the two pins carry the
+# top's residual difference. It is the same test clock, with clk_test's period and
+# uncertainty.
+[[timing.clock]]
+name = ["clk_test_adc"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
 [[timing.port]]
 name = ["adc_data*", "adc_frame"]
 modes = ["func"]

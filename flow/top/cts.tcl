@@ -213,6 +213,143 @@ foreach item $hung {
 }
 close $sram_report
 
+# clk_test legs of the ADC muxes
+#
+# Each lane's ADC mux takes clk_test through a chain of tree buffers beside
+# it. We grow all four chains together one buffer at a time and keep, for
+# each lane, the length that brings its two clock pins closest at SS and FF,
+# and then the last buffer's size that does best. Every trial is legalized
+# before it is timed, because the south channel is full and the legalizer
+# can move a chain far enough to undo it.
+proc pin_midpoint {pin scene} {
+  set times [clock_arrival_at $pin clk_test $scene]
+  if {$times eq ""} {
+    error "cts: clk_test does not reach $pin in $scene"
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc test_leg_offsets {} {
+  set offsets {}
+  foreach lane {0 1 2 3} {
+    set worst 0.0
+    foreach scene {shift_fast shift_slow} {
+      set offset [expr {[pin_midpoint u_lane$lane/clk_core $scene] - [pin_midpoint u_lane$lane/clk_adc $scene]}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    lappend offsets $worst
+  }
+  return $offsets
+}
+
+proc set_test_leg {lane masters} {
+  global block test_leg_nets test_leg_buffers
+  set mux [$block findInst u_clocking/g_adc\\\[$lane\\\].u_adc_mux/u_mux]
+  set input [$mux findITerm B1]
+  foreach buffer [dict get $test_leg_buffers $lane] {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net [dict get $test_leg_nets $lane] {
+    odb::dbNet_destroy $net
+  }
+  $input disconnect
+  set source [dict get $::test_leg_sources $lane]
+  set buffers {}
+  set nets {}
+  set location [$mux getLocation]
+  set index 0
+  foreach master $masters {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_test_adc${lane}_$index]
+    set net [odb::dbNet_create $block clknet_test_adc${lane}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    lappend nets $net
+    set source $net
+    incr index
+  }
+  $input connect $source
+  dict set test_leg_buffers $lane $buffers
+  dict set test_leg_nets $lane $nets
+}
+
+set test_leg_sources {}
+set test_leg_buffers {}
+set test_leg_nets {}
+foreach lane {0 1 2 3} {
+  set mux [$block findInst u_clocking/g_adc\\\[$lane\\\].u_adc_mux/u_mux]
+  if {$mux eq "NULL"} {
+    error "cts: no ADC mux for lane $lane"
+  }
+  dict set test_leg_sources $lane [[$mux findITerm B1] getNet]
+  dict set test_leg_buffers $lane {}
+  dict set test_leg_nets $lane {}
+}
+
+set leg_report [open $report_dir/cts_test_legs.rpt w]
+puts $leg_report [format "%-8s %-40s %10s" lane buffers "offset ps"]
+estimate_parasitics -placement
+set best {}
+foreach lane {0 1 2 3} offset [test_leg_offsets] {
+  dict set best $lane [list $offset {}]
+}
+set chain {}
+for {set length 1} {$length <= $test_leg_max_buffers} {incr length} {
+  lappend chain $test_leg_buffer
+  foreach lane {0 1 2 3} {
+    set_test_leg $lane $chain
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach lane {0 1 2 3} offset [test_leg_offsets] {
+    puts [format "test leg lane %d, %d buffers: %.1f ps" $lane $length $offset]
+    if {abs($offset) < abs([lindex [dict get $best $lane] 0])} {
+      dict set best $lane [list $offset $chain]
+    }
+  }
+}
+
+# last buffer's size
+foreach lane {0 1 2 3} {
+  set_test_leg $lane [lindex [dict get $best $lane] 1]
+}
+foreach master $clock_buffers {
+  set trial {}
+  foreach lane {0 1 2 3} {
+    set chain [lindex [dict get $best $lane] 1]
+    if {[llength $chain] > 0} {
+      set chain [lreplace $chain end end $master]
+      set_test_leg $lane $chain
+    }
+    dict set trial $lane $chain
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach lane {0 1 2 3} offset [test_leg_offsets] {
+    if {abs($offset) < abs([lindex [dict get $best $lane] 0])} {
+      dict set best $lane [list $offset [dict get $trial $lane]]
+    }
+  }
+}
+foreach lane {0 1 2 3} {
+  lassign [dict get $best $lane] offset chain
+  set_test_leg $lane $chain
+}
+detailed_placement
+estimate_parasitics -placement
+foreach lane {0 1 2 3} offset [test_leg_offsets] {
+  set chain [lindex [dict get $best $lane] 1]
+  set line [format "%-8d %-40s %10.1f" $lane [join [lmap master $chain {string map {_ASAP7_75t_L ""} $master}] ,] $offset]
+  puts $leg_report $line
+  puts "test leg $line"
+}
+close $leg_report
+
 # gate depth
 #
 # The number of tree buffers between each gate and the root mux, which

@@ -15,6 +15,17 @@ set top_gate_cell ICGx5_ASAP7_75t_L
 set gate_names {u_loop_gate g_line\[0\].u_line_gate g_line\[1\].u_line_gate g_line\[2\].u_line_gate
   g_line\[3\].u_line_gate u_symbol_gate u_framer_gate}
 
+# clk_test legs of the ADC root muxes
+#
+# In shift mode clk_test reaches a lane's clk_core pin through the core mux and
+# the core tree, and its clk_adc pin through the ADC mux alone, which came 30 ps
+# earlier at FF and 44 ps at SS. A chain of tree buffers ahead of each ADC mux's
+# test input makes up the difference, so that it follows the corner as the core
+# tree does. The chain's length and its last buffer are chosen by timing both
+# corners.
+set test_leg_buffer BUFx6f_ASAP7_75t_L
+set test_leg_max_buffers 8
+
 # SRAM clocks
 #
 # The SRAM clock pins come off the tree while it is built and go back
