@@ -6,77 +6,168 @@ takes four ADC lanes on separate forwarded clocks and gives the abutting
 equalizer words of recovered symbols on clk_core, and software drives it
 through in-band packets on clk_core. Inside it are four hardened
 ``tcr_lane`` partitions and four SRAMs. The chip places one block per head.
-Widths, registers and packets are on the interface page, and the budgets
-quoted here are derived in the specification.
+Widths, registers, packets and the effect of each reset are on the interface
+page, and the budgets quoted here are derived in the specification.
 
-Ports and edges
----------------
+Several figures below will change with the final build: slack, clock
+insertion, IR drop and power. Each is given with the run in ``runs/`` that
+made it, as in the README.
 
-============= ======================================== ============== =================================
-group         ports                                    edge           external timing
-============= ======================================== ============== =================================
-ADC lane N    ``clk_adcN``, ``rst_adcN_n``,            south, under   data changes between 0.15 ns
-              ``adcN_data[16P-1:0]``, ``adcN_frame``   lane N         and 1.00 ns after the edge of
-                                                                      ``clk_adcN`` at the pin
-equalizer     ``eq_valid``, ``eq_data[14P-1:0]``       north          output delay 350 ps
-configuration ``cfg_valid``, ``cfg_data[31:0]``,       north          input and output delay 500 ps
-              ``cfg_ready``
-status        ``sts_valid``, ``sts_data[31:0]``,       north          input and output delay 500 ps
-              ``sts_ready``
-core clock    ``clk_core``, ``rst_core_n``             north, centre
-test          ``clk_test``, ``test_mode``,             west and east  shift mode only
-              ``scan_en``, ``scan_in[47:0]``,
-              ``scan_out[47:0]``
-============= ======================================== ============== =================================
+Pins by edge and layer
+----------------------
 
-Each lane's ADC group sits under that lane, lane 0 at the west end, so the
+The pins are placed by the layout's pin stage from ``flow/top/settings.tcl``
+and the lane's LEF. The counts and pitches below are those of the routed top
+of run top-003, and they depend only on those settings and the lane outline.
+
+====== ====== ===================================================== ===== ========
+edge   layer  pins                                                  count pitch
+====== ====== ===================================================== ===== ========
+south  M5     ``adcN_data``, ``adcN_frame``, ``clk_adcN``,          652   0.336 um
+              ``rst_adcN_n``, 163 under each lane
+north  M5     ``clk_core`` at the centre, then ``rst_core_n``,      211   0.336 um
+              ``eq_valid`` and ``eq_data`` eastwards, ``cfg_*``
+              and ``sts_*`` westwards
+west   M4     ``clk_test``, ``test_mode``, ``scan_en``,             51    0.48 um
+              ``scan_in`` and ``scan_out`` bits 0 to 15 and
+              32 to 39
+east   M4     ``scan_in`` and ``scan_out`` bits 16 to 31 and        48    0.48 um
+              40 to 47
+top    M9     ``VDD``, ``VSS``                                      2     see below
+====== ====== ===================================================== ===== ========
+
+Each ADC pin sits straight under the lane pin that it feeds, so the south
+pins of lane N repeat the lane's own south row at its 0.336 um pitch, with
+``adcN_data[79:0]``, ``adcN_frame``, ``clk_adcN``, ``rst_adcN_n`` and
+``adcN_data[159:80]`` from west to east. Lane 0 is at the west end, so the
 four ADCs of a head should be routed to the south edge in X-I, X-Q, Y-I, Y-Q
-order from west to east. The external timing is what the block's constraints
-assume outside its pins. The Liberty view gives each port's timing against
-its clock pin with the block's insertion delay included, so chip timing can
-use it directly.
+order from west to east. In run top-003 the south pins run from x = 11.63 to
+269.53 um.
+
+The north pins take 0.336 um rather than the settings' 0.384 um, because the
+pin stage narrows the pitch until both groups fit between the SRAMs of lanes
+1 and 2. They run from x = 117.71 um (``sts_valid``) to 188.27 um
+(``eq_data[139]``), with ``clk_core`` at 140.56 um. The side pins are centred
+on the strip above the lanes, from y = 107.87 to 131.87 um on the west edge
+and 108.59 to 131.15 um on the east edge, in pairs of ``scan_in`` and
+``scan_out``.
 
 Clocks
 ------
 
-============ ========================== ========= ==============================================
-clock        source                     frequency what the chip must provide
-============ ========================== ========= ==============================================
-clk_core     chip synthesizer           1.0 GHz   jitter and chip skew within the 30 ps setup
-                                                  and 10 ps hold uncertainty of the constraints
-clk_adcN     forwarded by ADC N with    468.75    clock and data matched from the ADC to the
-             its data                   MHz       block's pins, so the window above holds there
-clk_test     tester                     100 MHz   used only while ``test_mode`` is 1
-============ ========================== ========= ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 14 28 18
 
-The ADC clocks are asynchronous to clk_core and to each other, and the block
-never times one against another. The four ADCs of a head must share one
-reference, because the lock-step scheduler needs their average rates to be
-equal. Inside the block clk_core reaches every sink within 600 ps of its
-port, and each clk_adcN within 350 ps.
+   * - clock
+     - pin
+     - frequency
+     - uncertainty, setup and hold
+     - insertion in the block at SS and FF (measure-001)
+     - skew in the block at SS and FF
+   * - clk_core
+     - north
+     - 1.0 GHz
+     - 30 ps, 10 ps
+     - 259.5 to 325.3 ps, 155.3 to 199.1 ps
+     - 65.8 ps, 43.8 ps
+   * - clk_adc0 to clk_adc2
+     - south, under each lane
+     - 468.75 MHz
+     - 64 ps, 10 ps
+     - 181.9 to 258.3 ps, 106.0 to 155.4 ps
+     - 75.3 ps, 48.7 ps
+   * - clk_adc3
+     - south, under lane 3
+     - 468.75 MHz
+     - 64 ps, 10 ps
+     - 215.5 to 290.8 ps, 128.2 to 176.8 ps
+     - 75.3 ps, 48.7 ps
+   * - clk_test
+     - west
+     - 100 MHz
+     - 300 ps, 10 ps
+     - up to 386 ps at SS (top-003)
+     - not measured
 
-Resets
-------
+The block was closed with the uncertainties in the table. The insertion
+ranges run from the earliest to the latest sink, lanes included, in flat
+timing of the routed lane under the first routed top, with late arrivals
+and the 5% derate. The limits are 600 ps of insertion and 100 ps of skew for
+clk_core (80 ps within a lane), and 350 ps and 80 ps for each clk_adcN.
+clk_adc3 takes one buffer more than the others, because its pin is 132 um of
+wire from its mux (run top-003).
+
+The chip must give each clock pin the following.
+
+* clk_core comes from the chip synthesizer at 1.0 GHz. Its jitter and the
+  chip's skew to the pin must stay within the 30 ps setup and 10 ps hold
+  uncertainty. Every port budget of clk_core counts from the clock's mean
+  arrival at the block's registers, which was 272.7 ps at SS and 165.7 ps
+  at FF over the top's 4,737 sinks in run top-003. The Liberty view gives
+  each port's timing against the clock pin with that insertion included,
+  so chip timing can use it directly, and the chip's tree should reach the
+  block's pin that much ahead of the registers it talks to.
+* Each clk_adcN is forwarded by its ADC with the data, and clock and data
+  must stay matched from the ADC to the block's pins, so that the data
+  window below holds there. These inputs are timed against the clock pin
+  itself, not the mean arrival. The ADC clocks are asynchronous to clk_core
+  and to each other, and the block never times one against another. The four
+  ADCs of a head must share one reference, because the lock-step scheduler
+  needs their average rates to be equal.
+* clk_test comes from the tester at 100 MHz and is used only while
+  ``test_mode`` is 1. In shift mode every root takes clk_test, and each lane
+  sees it on both of its clock pins. The top balances the two with a chain
+  of clock-tree buffers ahead of the test input of each ADC root mux, which
+  brings the lane's clk_adc pin to its clk_core pin, and each lane's shift
+  constraints allow a window of 10 ps between the two pins, either way, at
+  every corner. On the routed top of run top-003, which had no chains, the
+  clk_adc pins came about 30 ps early at FF and 47 ps at SS. With the chains
+  the clk_core pin less the clk_adc pin reads -9.3 to +1.2 ps at SS and -1.8
+  to +2.2 ps at FF (run top-006). The chip needs to bring clk_test to the
+  block's pin only.
+
+Resets and their order
+----------------------
 
 ``rst_core_n`` resets the top and the core side of all four lanes, and each
 ``rst_adcN_n`` resets the capture side of lane N alone. Each is active low
-and may be asserted and released at any time, in any order, because it is
-synchronized inside in each domain that it resets. A reset must stay low for
-at least three cycles of its clock while that clock runs, which covers the
-two synchronizer stages and the asynchronous edge. The clock gates of a
-domain open while its reset is asserted, so a reset works in any power
-state.
+and may be asserted and released at any time, because it is synchronized
+inside in each domain that it resets. A reset must stay low for at least
+three cycles of its clock while that clock runs, which covers the two
+synchronizer stages and the asynchronous edge. A reset whose clock is stopped
+does nothing until the clock runs. The clock gates of a domain open while its
+reset is asserted, so a reset works in any power state. Inside the block one
+clk_core period bounds the route from each reset pin to its synchronizers.
 
-While clk_core is in reset, ``cfg_ready``, ``sts_valid`` and ``eq_valid``
-are 0. The internal reset ends a few cycles after the pin is released.
-``cfg_ready`` then rises, and a configuration word offered in that first
-cycle is taken. The block then starts an acquisition. An ADC reset alone is
-a loss of frame. The other lanes keep running, the configuration is kept,
-and the output stream restarts after a new acquisition. The interface page
-(Resets) gives the full effect of each reset.
+At power-up:
 
-Modes and scan
---------------
+1. Hold every reset low while the clocks start, with ``test_mode`` and
+   ``scan_en`` at 0.
+2. Release ``rst_core_n``. ``cfg_ready`` rises on the fifth clk_core edge,
+   counting the one that first samples the pin high as the first, and a word
+   offered from then on is taken.
+3. Release the four ``rst_adcN_n``, in any order, no earlier than
+   ``rst_core_n``.
+4. Clear EVENTS once the block answers. Bit 12 is set by every ADC reset
+   that is still asserted when the core reset ends.
+
+The order in step 3 matters because the ADC side writes its FIFO while the
+core side is still in reset. An ADC side released more than about eight
+words (17 ns) before the core side can leave its lane reporting a FIFO
+overflow at the core release, which sets EVENTS bits 3:0 and holds off the
+first acquisition for up to about 230 cycles. The interface page (Resets)
+gives the mechanism, which a core reset alone in operation shares.
+
+In operation an ADC reset alone is a loss of frame. The other lanes keep
+running, the configuration is kept, and the output stream restarts after a
+new acquisition. A core reset alone returns every register to its reset
+value and the block to run, also from idle, so software must write its
+settings again. ``test_mode`` changes the source of every root clock, so
+both resets should be asserted after leaving test mode.
+
+Test pins and chains
+--------------------
 
 =========== ============= =========== ======================================
 mode        ``test_mode`` ``scan_en`` clocks
@@ -85,17 +176,175 @@ functional  0             0           clk_core and clk_adc0 to clk_adc3
 shift       1             1           clk_test at all roots, all gates open
 =========== ============= =========== ======================================
 
-``test_mode`` is a static strap. Switching it changes the source of each
-root clock, so both resets should be asserted after leaving test mode. The
-block has 48 chains of at most 500 flops, so a load takes 500 shift cycles
-(5 us at 100 MHz). Lane N's eight chains are on ``scan_in`` and ``scan_out``
-bits 8N+7 to 8N, and the top's sixteen on bits 47 to 32. No chain crosses a
-clock domain, and chains that cross gate branches have a lockup latch there.
+``test_mode`` is a static strap and ``scan_en`` is held constant in each
+constrained mode, so neither is timed as data. ``scan_en`` fans out through
+a buffer tree of at most 80 loads a driver.
 
-Note that the constraints cover the functional and shift modes only.
-Capture cycles (``test_mode`` 1 and ``scan_en`` 0) are not a constrained
-mode, so capture timing is not signed off. The SRAMs are disabled during
-shift and are not covered by scan, and the block contains no memory BIST.
+The block has 48 chains: eight in each lane and sixteen of the top's own.
+None crosses a clock domain, a chain that crosses gate branches has a
+lockup latch (``DLLx1``) there, and no chain holds more than 500 flops, so a
+load takes 500 shift cycles (5 us at 100 MHz).
+
+================================ ============================== ===============
+scan bits                        chains                         edge
+================================ ============================== ===============
+8n to 8n+3 (n = 0 to 3)          lane n, clk_adcN registers     lanes 0 and 1
+                                                                west, 2 and 3
+                                                                east
+8n+4 to 8n+7                     lane n, clk_core registers     as above
+32 to 39                         top, chains 0 to 7             west
+40 to 47                         top, chains 8 to 15            east
+================================ ============================== ===============
+
+In run scan-001 a lane's clk_adcN chains held 366 flops each and its
+clk_core chains 450 or 451, and the top's chains held 141 to 407 flops. Every
+scan flop passes its data on from its inverting output, so a chain of odd
+length shows its input inverted at ``scan_out``; run scan-001 lists which.
+The lengths follow the build, and the limit of 500 does not.
+
+The constraints cover the functional and shift modes only. Capture cycles
+(``test_mode`` 1 and ``scan_en`` 0) are not a constrained mode, so capture
+timing is not signed off. The SRAMs are not in scan and keep both enables low
+during shift (run scan-001), and the block contains no memory BIST. The
+shift simulation has no delays, so shift timing rests on the timing runs.
+
+Port budgets
+------------
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers, except the ADC inputs, which count from the clk_adcN pin. A
+BUFx4 drives every input and every output sees 4 fF in both modes. The cells
+are derated by 5% early and late, and the SRAMs by 10%.
+
+Functional mode (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 30
+
+   * - ports
+     - direction
+     - clock
+     - delay, max and min
+   * - ``adcN_data``, ``adcN_frame``
+     - in
+     - clk_adcN, at the pin
+     - 1000, 150
+   * - ``cfg_valid``, ``cfg_data``, ``sts_ready``
+     - in
+     - clk_core
+     - 500, 0
+   * - ``cfg_ready``, ``sts_valid``, ``sts_data``
+     - out
+     - clk_core
+     - 500, 0
+   * - ``eq_valid``, ``eq_data``
+     - out
+     - clk_core
+     - 350, 0
+   * - ``scan_in``
+     - in
+     - clk_core
+     - 100, 0
+   * - ``scan_out``
+     - out
+     - clk_core
+     - 100, 0
+   * - ``rst_core_n``, ``rst_adcN_n``
+     - in
+     - none
+     - at most 1000 to the synchronizers, clock latency ignored
+
+An input delay is the time after the clock edge by which the chip must
+deliver the data, and an output delay is the time that the chip keeps for
+itself before the next edge. So each ADC word must change between 150 and
+1000 ps after its clock edge at the pin, and ``eq_data`` leaves the block
+650 ps after the edge at the latest. ``scan_in`` and ``scan_out`` hold no
+functional data, but no port goes untimed. Bits 8n to 8n+3, which reach lane
+n's clk_adcN registers, are also bounded by 1000 ps to and from clk_adcN, and
+their hold is not checked between the unrelated clocks.
+
+Shift mode (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 30
+
+   * - ports
+     - direction
+     - clock
+     - delay, max and min
+   * - ``adcN_data``, ``adcN_frame``, ``cfg_valid``, ``cfg_data``, ``sts_ready``, ``scan_in``
+     - in
+     - clk_test
+     - 2000, 0
+   * - ``eq_valid``, ``eq_data``, ``cfg_ready``, ``sts_valid``, ``sts_data``, ``scan_out``
+     - out
+     - clk_test
+     - 2000, 0
+   * - ``rst_core_n``, ``rst_adcN_n``
+     - in
+     - none
+     - at most 1000, as in functional mode
+
+The tester keeps a fifth of the 10 ns period outside the block, and the
+minimum of 0 keeps hold at every port.
+
+Against these budgets the top passed its sign-off timing in both modes at
+every corner in run top-003: setup +43.8 ps and hold +24.3 ps at SS in
+functional mode, hold +8.4 ps at FF in functional mode and +6.3 ps in shift
+mode. The lane passed alone in run 006d (setup +30.3 ps and hold +24.4 ps at
+SS, hold +7.9 ps at FF). The sign-off times the top with the lane's timing
+views, so the paths inside the lanes are checked flat by the project's own
+measurements. Flat timing met both corners in functional mode and missed
+shift-mode hold (measure-001, see Open items).
+
+Supply pins and IR drop
+-----------------------
+
+The block has one supply pair, VDD and VSS. The lane's grid brings its
+supplies to M5 straps, which the top reaches with M6 straps under an M7 to
+M9 mesh. The pins are the M9 straps: in run top-003 each net had 13, 1.6 um
+wide and 139.3 um long at a pitch of 21.6 um. The VSS drop is still open
+(see Open items), and closing it may change these straps. The
+specification plans a source at each bump above the block, on the chip's
+regular bump pitch, and anything outside the bumps belongs to the chip. The
+sign-off's IR check feeds each net over its M9 pin shapes.
+
+The static IR drop limit of under 3% per rail is shared between the levels
+in the locked limits: the top takes 2.5% (17.5 mV at 0.7 V) from the bumps
+to the lane pins, and each lane 0.4% (2.8 mV) from its pins to the M1 rails,
+2.9% in all.
+
+===== ============================ ============================ ================
+rail  top (limit 2.5%)             lane (limit 0.4%)            sum (under 3%)
+===== ============================ ============================ ================
+VDD   2.180% (measure-001)         0.206% (measure-001)         2.39%
+VSS   2.502% (top-004)             0.221% (measure-001)         2.72%
+===== ============================ ============================ ================
+
+The VDD figure of the top counts each lane at its timing view's power. The
+VSS figure of run top-004 counts each lane at the 12.67 mW of its own
+whole run, which raised the top's drop from 2.32% to 2.502%, over its share
+by 0.002 points. Both runs take their currents from the sustained workload.
+
+In run top-004 the block drew 117.1 mW at TT on the sustained workload, with
+each SRAM at 5 mW and each lane at 12.67 mW. Its standard cells drew 75.0 mW
+at full load and 4.87 mW in idle, 6.49% (measure-001).
+
+SRAM model
+----------
+
+The SRAM is the kit's ``fakeregfile_128x64`` (8.36 x 33.6 um). It comes with
+a Liberty view at the typical corner only, so every timing run uses that view
+at SS and FF alike, and the constraints derate it by 10% early and late
+rather than the 5% of the cells. Its 50 ps input hold is taken as 55 ps in
+the specification (Clock trees). The power and IR checks count each SRAM as
+5 mW from the locked limits, not from a model. The kit has no layout of it,
+so the block's GDS holds an empty cell of that name (run top-003), and DRC
+and LVS do not see inside it. Every figure that rests on the SRAM is
+therefore an estimate: the timing of the paths to and from its pins, the
+block's power and IR drop, and the SRAM hold buffers.
 
 Power states
 ------------
@@ -105,15 +354,15 @@ The sequencer in ``tcr_config`` then closes or opens the clock gates in the
 order given on the interface page (Power states). In idle the ADC branches
 of all four lanes and all core branches are gated, and only the
 configuration logic, the synchronizers and the gate enables stay clocked.
-``eq_valid`` stays 0 from the start of idle entry until the delay lines have
-filled again after leaving idle.
+An ADC reset in idle opens the top's loop gate, and it stays open until the
+block leaves idle. ``eq_valid`` stays 0 from the start of idle entry until
+the delay lines have filled again after leaving idle.
 
 Both the ADC clocks and clk_core must keep running through idle, because
 the handshake with each ADC branch and the configuration stream need them.
 The block's idle standard-cell power must be at most 15% of its full-load
-power. That ratio comes from the idle and sustained workloads and has not
-been measured yet. If clk_core is stopped, ``rst_core_n`` must be asserted
-before the block is used again.
+power, and it read 6.49% in run measure-001. If clk_core is stopped,
+``rst_core_n`` must be asserted before the block is used again.
 
 ADC frame assumption
 --------------------
@@ -129,16 +378,6 @@ that markers of different frames cannot be paired. The block does not check
 this, and a shorter frame can give a wrong alignment without any error
 being flagged.
 
-Power supply
-------------
-
-The block has one supply pair, VDD and VSS, on M8 and M9 straps, and it
-expects a source at each bump above it, on the chip's regular bump pitch.
-Its static IR drop budget is 2.5% in the top and 0.4% in the lanes, 2.9% in
-all from the bumps to the cells, and anything outside the bumps belongs to
-the chip. A first estimate puts full-load power at 68 to 78 mW, of which
-each SRAM counts as 5 mW.
-
 Hand-off views
 --------------
 
@@ -148,7 +387,8 @@ it makes from the checkout.
 =========== ===================================================================
 view        content
 =========== ===================================================================
-GDS         the merged layout with the standard cells and the four SRAMs
+GDS         the merged layout with the standard cells, the lanes and an empty
+            cell for each SRAM
 LEF         outline, pins and blockages, with signal routing up to M5 in a lane
             and M7 in the top, and M8 and M9 for power
 Liberty     timing views at SS, TT and FF for the functional mode
@@ -157,6 +397,24 @@ SPEF        extracted parasitics for each corner
 SDC         constraints for each mode, functional and shift
 =========== ===================================================================
 
-The SRAM is the kit's ``fakeregfile_128x64`` (8.36 x 33.6 um). Its Liberty
-view is typical only, so SRAM timing carries a 10% derate, and all figures
-that rest on it are estimates.
+Open items
+----------
+
+The block is not signed off. Each item below has a row in ``signoff/pending``
+or in the README's status table, and leaves this list when that row goes.
+
+========================== ============================================ =========================== ===========================
+item                       figure                                       run                         row
+========================== ============================================ =========================== ===========================
+top VSS IR drop            2.502% against the top's 2.5%                top-004                     ``agung_tcr:ir:drop/VSS``
+lane mutant score          24 of 30 caught, 80% against 85%             sign-off ``mutants``        ``tcr_lane:mutants:all``
+top levels check           open while the lane's own run is open        top-004                     ``agung_tcr:levels``
+flat shift-mode hold       -9.8 ps at SS, -23.0 ps at FF, inside the    measure-001; clk_test       ``flat_timing_shift_hold``
+                           lanes from the clk_adc side to the clk_core  chains of top-006 not yet
+                           side                                         measured flat
+lane routed utilization    60.5% routed, 58.3% placed, against 58%      measure-001, 005            README
+========================== ============================================ =========================== ===========================
+
+These limits stand by design and are not open items: capture-mode timing is
+not constrained, the SRAM figures are estimates, and the ADC frame length is
+not checked by the block.

@@ -3,9 +3,10 @@ Interface
 
 This page gives everything that can be seen at the ports of ``agung_tcr``
 and ``tcr_lane``: the signals, the configuration packets and registers, the
-status packets, and what happens when requests meet. Widths are given for the
-size P = 10 (``tcr_pkg::LANE_SAMPLES``), with the formula where it
-scales. The arithmetic behind the outputs is in the datapath page.
+status packets, what each reset does, and what happens when requests meet.
+Widths are given for the size P = 10 (``tcr_pkg::LANE_SAMPLES``), with the
+formula where it scales. The arithmetic behind the outputs is in the
+datapath page.
 
 Top ports
 ---------
@@ -34,11 +35,22 @@ port                dir   width        clock    meaning
 ``scan_out``        out   48           clk_test chain outputs, in the same order
 =================== ===== ============ ======== ===========================================================
 
-The lane, adc, eq and configuration groups sit on the edges given in the
-specification. In functional mode ``test_mode`` and ``scan_en`` are 0.
+The groups sit on the edges given in the integration notes (Pins by edge
+and layer). In functional mode ``test_mode`` and ``scan_en`` are 0. The
+chains are stitched in layout, so in the RTL ``scan_out`` is tied to 0 and
+only the netlist shifts.
 
 ``eq_data`` packs symbol X0 in bits 13:0, X1 in 27:14 and so on, then Y0 from
-bit 7P. Each symbol is ``{I[6:0], Q[6:0]}``, two's complement.
+bit 7P. Each symbol is ``{I[6:0], Q[6:0]}``, two's complement. The stream has
+no ready signal, so the equalizer must take every word. ``eq_valid`` is 1
+for one cycle per word, and ``eq_data`` changes only with a new word and
+holds it while ``eq_valid`` is 0. A core reset clears it to 0.
+
+The configuration and status streams move a word in every cycle in which
+valid and ready are both 1. ``sts_valid`` and ``sts_data`` stay unchanged
+until the word is taken, and the two words of a read answer follow each
+other with ``sts_valid`` held high. With ``sts_ready`` held at 1, a read or a
+write packet takes four cycles from its header to the next header.
 
 Lane ports
 ----------
@@ -64,12 +76,12 @@ port                dir   width        clock    meaning
 ``smp_data``        out   8P/2 (40)    clk_core on-time samples of the block, slot 0 in bits 7:0
 ``smp_count``       out   3            clk_core number of on-time samples (P/2 - 1 or P/2)
 ``smp_frame``       out   1            clk_core the block is block A of a word with the frame flag
-``ted_valid``       out   1            clk_core as ``smp_valid``
+``ted_valid``       out   1            clk_core as ``smp_valid`` (the same register)
 ``ted_error``       out   20           clk_core Gardner error of the block, signed
 ``lane_blocks``     out   5            clk_core blocks made available so far, modulo 32
 ``lane_enable``     in    3            clk_core bit 0 opens the core gate, bit 1 the ADC gate, bit 2 clears the sticky status
-``lane_status``     out   4            clk_core bit 0 ADC gate open, 1 ADC side in reset, 2 FIFO overflow, 3 FIFO underflow
-``test_mode``       in    1            static   as at the top
+``lane_status``     out   4            clk_core bit 0 ADC gate enabled, 1 ADC side in reset, 2 FIFO overflow, 3 FIFO underflow
+``test_mode``       in    1            static   not used inside the lane; the top's muxes select the clocks
 ``scan_en``         in    1            clk_test as at the top
 ``scan_in``         in    8            clk_test chain inputs
 ``scan_out``        out   8            clk_test chain outputs
@@ -80,13 +92,20 @@ The top advances a lane only while it holds a credit, the difference between
 the synchronized write pointer, so a block is in the FIFO before it is
 counted. An advance with no block in the FIFO sets the underflow bit. The
 FIFO holds eight words. An occupancy above eight words, seen on the core side,
-sets the overflow bit. Both bits are sticky until ``lane_enable[2]``.
-While the ADC side is in reset, ``lane_status[1]`` is 1, ``lane_blocks``
-is held at 0, the read pointer is held at 0 and advances are ignored.
+sets the overflow bit. Both bits are sticky until ``lane_enable[2]``, which
+the top raises at every loss of frame, at every restart of acquisition, and
+during acquisition whenever a lane shows a sticky bit.
 
-``smp_valid`` is 1 for one cycle after each tick in which the output
-registers were written, so at most one cycle in two when ticks are spaced,
-and in every cycle at full rate.
+``lane_status[0]`` is the ADC gate's enable as it reaches clk_adc, returned
+to clk_core through a synchronizer. It does not show a gate that a reset
+holds open. ``lane_status[1]`` is the ADC side's reset as the core side sees
+it. While it is 1, ``lane_blocks`` and the read pointer are held at 0,
+advances are ignored, and neither sticky bit can be set.
+
+``smp_valid`` is 1 in the cycle after each tick. All lane results update only
+in ticks, so between ticks ``smp_*`` and ``ted_*`` hold the last block's
+values. While the core side is in reset they read 0, except ``smp_count``,
+which reads P/2.
 
 Configuration packets
 ---------------------
@@ -118,7 +137,8 @@ first word  words   meaning
 =========== ======= =====================================================
 
 The answer's header word holds the code in bits 31:24, the tag in 23:16,
-zero in 15:8 and the request's address in 7:0.
+zero in 15:8 and the request's address in 7:0. A header with several faults
+gets the first of 0xE1, 0xE2, 0xE3 and 0xE4 that applies.
 
 The decoder holds one answer at a time. ``cfg_ready`` is 0 while the core
 is in reset and while an answer is waiting on ``sts``, so a request that
@@ -132,41 +152,53 @@ Registers
 ---------
 
 ======= ============== ==== ================= ===============================================================
-address name           kind reset             fields
+address name           kind reset (P = 10)    fields
 ======= ============== ==== ================= ===============================================================
-0x00    ID             RO   0x7C5201P         bits 7:0 hold P
+0x00    ID             RO   0x7C52010A        bits 7:0 hold P
 0x01    CONTROL        RW   0x00000001        bit 0 RUN (1 run, 0 idle); bit 1 REACQUIRE, write 1 to restart acquisition, reads 0
-0x02    STATUS         RO                     bits 1:0 loop state, 3:2 power state, 7:4 marker seen per lane, 11:8 ADC gate open per lane, 15:12 ADC side in reset per lane, 16 drift trackers running
+0x02    STATUS         RO                     bits 1:0 loop state, 3:2 power state, 7:4 marker seen per lane, 11:8 ADC gate enabled per lane, 15:12 ADC side in reset per lane, 16 drift trackers running
 0x03    EVENTS         RW1C 0                 bits 3:0 FIFO overflow per lane, 7:4 underflow, 11:8 delay-line overflow, 12 loss of frame, 16 unknown opcode, 17 reserved bits set, 18 bad address or read-only write
-0x04    NOM_STEP       RW   1 - P/25 (24 bit) f, bits 23:0
-0x05    NOM_RATIO      RW   25/24 in UQ1.15   r0, bits 15:0
-0x06    RATE_SLOPE     RW   -(r0^2/P) 2^15    signed, bits 15:0
-0x07    LOOP_GAIN      RW   KP 96, KI 64,     bits 7:0 KP, 15:8 KI, 23:16 KD, each signed
-                            KD 112
-0x08    DRIFT_HOLD     RW   1024              blocks of tracking before the drift trackers run, bits 15:0
-0x09    SKEW01         RO                     measured dB of lane 0 in bits 10:0, lane 1 in 26:16
-0x0A    SKEW23         RO                     lanes 2 and 3 likewise
-0x0B    DEPTH01        RO                     delay-line depth C(l) - R in words, lane 0 in bits 7:0, lane 1 in 23:16
-0x0C    DEPTH23        RO                     lanes 2 and 3 likewise
-0x0D    ACQUISITIONS   RO   0                 acquisitions started since reset, bits 15:0, wrapping
+0x04    NOM_STEP       RW   0x00999999        f, bits 23:0
+0x05    NOM_RATIO      RW   0x00008555        r0, bits 15:0
+0x06    RATE_SLOPE     RW   0x0000F21D        signed, bits 15:0
+0x07    LOOP_GAIN      RW   0x00704060        bits 7:0 KP, 15:8 KI, 23:16 KD, each signed
+0x08    DRIFT_HOLD     RW   0x00000400        blocks of tracking before the drift trackers run, bits 15:0
+0x09    SKEW01         RO   0                 measured dB of lane 0 in bits 10:0, lane 1 in 26:16
+0x0A    SKEW23         RO   0                 lanes 2 and 3 likewise
+0x0B    DEPTH01        RO   0                 delay-line depth C(l) - R in words, 8-bit two's complement, lane 0 in bits 7:0, lane 1 in 23:16
+0x0C    DEPTH23        RO   0                 lanes 2 and 3 likewise
+0x0D    ACQUISITIONS   RO   0                 acquisitions started since the last core reset, bits 15:0, wrapping
 0x0E    SLIP01         RO   0                 output samples lane 0 (bits 11:0) and lane 1 (27:16) gained on the NCO since the first tracking block, signed
 0x0F    SLIP23         RO   0                 lanes 2 and 3 likewise
 ======= ============== ==== ================= ===============================================================
 
-The exact reset values of NOM_STEP, NOM_RATIO and RATE_SLOPE are the
-integer parts of the formulas, in ``tcr_pkg``. The loop state reads 0
-(acquire), 1 (align, lock-step before the first tracking block) or 2 (track).
-The power state reads 0 (run), 1 (entering idle), 2 (idle) or 3 (leaving
-idle).
+Unused bits read 0. The reset values of NOM_STEP, NOM_RATIO and RATE_SLOPE
+are the integer parts of 1 - P/25 in 24 bits, 25/24 in UQ1.15 and
+-(r0^2/P) 2^15, computed in ``tcr_pkg``, so at P = 10 they are 10,066,329,
+34,133 and -3,555. LOOP_GAIN resets to KP 96, KI 64 and KD 112, and
+DRIFT_HOLD to 1,024. The loop state reads 0 (acquire), 1 (align, lock-step
+before the first tracking block) or 2 (track). The power state reads 0
+(run), 1 (entering idle), 2 (idle) or 3 (leaving idle).
 
 The loop copies NOM_STEP, NOM_RATIO, RATE_SLOPE, LOOP_GAIN and DRIFT_HOLD when
-each acquisition ends and keeps the copy until the next one. A write to any of them while the loop is tracking therefore takes effect
-at the next acquisition, and the running loop never sees a half-written
-value. EVENTS bits are set by the hardware and cleared by writing 1. Bit 12 is set
-by every ADC reset, also by one that is still asserted when a core reset ends,
-as at power-up. When a
-write clears a bit in the same cycle in which the hardware sets it, the bit
-stays set.
+each acquisition ends and keeps the copy until the next one. A write to any
+of them while the loop is tracking therefore takes effect at the next
+acquisition, and the running loop never sees a half-written value.
+REACQUIRE acts only in the run power state, and a write of it in any other
+state is ignored, because leaving idle starts an acquisition anyway.
+
+ACQUISITIONS counts every REACQUIRE, every return from idle and every loss
+of frame in align or track. The acquisition that follows a core reset is not
+counted, and an ADC reset during acquisition prolongs that acquisition
+rather than starting a new one.
+
+EVENTS bits are set by the hardware and cleared by writing 1. When a write
+clears a bit in the same cycle in which the hardware sets it, the bit stays
+set. The FIFO bits are set in every cycle in which a lane reports the
+condition, so a bit cleared while its lane still reports it is set again at
+once. Bit 12 is set by every loss of frame and by the start of every ADC
+reset, in every power state, also by an ADC reset that is still asserted
+when a core reset ends, as at power-up.
 
 Acquisition and tracking
 ------------------------
@@ -181,6 +213,8 @@ markers lie within 1,024 ADC samples (plus one ADC word of FIFO start offset)
 of each other. The scheduler then advances all four lanes together (align),
 and the loop enters tracking at the reference lane's block 32 after its
 marker. The first output word follows once the delay lines have filled.
+While any lane reports an ADC reset or a sticky FIFO bit, the markers seen
+are cleared and acquisition cannot end.
 
 On a loss of frame, reads from the delay lines stop at once. Words already
 read still leave on ``eq_data``, and every word that leaves is a correct
@@ -194,30 +228,286 @@ the ADC, not checked by the design.
 Resets
 ------
 
-Each reset is synchronized in every domain that it resets, and held for two
-cycles after the clock gates of its domain have opened. Every clock gate of a
-domain is open while that domain's reset is asserted, so the registers behind
-it see the reset whatever the power state.
+Each reset pin is active low and is sampled by a two-stage synchronizer on
+the free-running clock of every domain that it resets: ``rst_core_n`` by the
+top and by each lane on clk_core, and ``rst_adcN_n`` by lane N on clk_adcN.
+The synchronized reset rises after the second edge that samples the pin low.
+As long as the pin is sampled low it also holds every clock gate of its
+domain open, and it ends two cycles after that hold ends, so the registers
+behind a gate that is otherwise closed still see it. All registers use a
+synchronous reset, so a reset acts only while its clock runs. The top and the
+four lanes release ``rst_core_n`` from separate synchronizers, so when the
+release meets a sampling edge they can leave reset one cycle apart.
 
-=============== ============================================================
-reset           effect
-=============== ============================================================
-``rst_core_n``  every clk_core register of the top and of all four lanes
-                returns to its reset value, including the registers and
-                the power state (run). ``cfg_ready`` and ``sts_valid`` are 0,
-                ``eq_valid`` is 0, and no advance is issued. After release the
-                loop starts an acquisition.
-``rst_adcN_n``  the capture registers and FIFO write pointer of lane N. The
-                lane drops every word while in reset, reports
-                ``lane_status[1]``, and the top starts a new acquisition
-                (a loss of frame). The other lanes keep running and are
-                drained. Configuration and status are not affected.
-=============== ============================================================
+Counting the first edge that samples the pin as edge 1, the reset reaches
+the registers of its domain on edge 3. On release the internal reset ends
+after edge 4. On clk_core, ``cfg_ready`` then rises on edge 5, and the first
+configuration word is taken on edge 6. On clk_adcN, the word captured on
+edge 5 is the first one kept.
 
-No port accepts a transfer while the logic behind it is in reset:
-``cfg_ready`` is 0, ADC words are dropped, and lane advances are ignored.
-The first cycle after a reset ends is a normal cycle: a configuration word
-offered then is taken, and an ADC word captured then is kept.
+The ADC side's reset reaches clk_core through a second two-stage
+synchronizer. ``lane_status[1]`` and the cleared ``lane_blocks`` therefore
+appear at the lane pins on the third clk_core edge after the synchronized
+ADC reset rises (after edge 2 of clk_adcN), and the top acts on them one
+cycle later. On release they follow the fall of that synchronized reset in
+the same way, which comes two clk_adcN cycles before the capture registers
+leave reset.
+
+The tables below give every output port and status register. ``scan_out``
+carries nothing in functional mode and is left out.
+
+rst_core_n alone
+~~~~~~~~~~~~~~~~
+
+This is ``rst_core_n`` asserted and released while every clock runs and the
+ADC resets stay high, in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - port or register
+     - during the reset
+     - after the release
+   * - ``eq_valid``
+     - 0 from edge 3; a word read earlier can still leave before that
+     - 0 until a new acquisition has filled the delay lines
+   * - ``eq_data``
+     - 0
+     - 0 until the first new word
+   * - ``cfg_ready``
+     - 0 from edge 3
+     - 1 from edge 5, then as the handshake needs
+   * - ``sts_valid``, ``sts_data``
+     - 0; an answer not yet taken is lost
+     - answers to packets offered after the release
+   * - lane ``smp_valid``, ``ted_valid``
+     - 0
+     - 1 after each tick
+   * - lane ``smp_data``, ``smp_frame``, ``ted_error``, ``smp_count``
+     - 0, but ``smp_count`` reads P/2
+     - results of the first blocks of acquisition
+   * - lane ``lane_blocks``
+     - 0
+     - twice the synchronized write pointer (below)
+   * - lane ``lane_status``
+     - 0
+     - bits 1:0 follow the ADC side, sticky bits from 0
+   * - CONTROL and the loop registers
+     - not readable
+     - reset values, RUN = 1
+   * - STATUS
+     - not readable
+     - loop state 0, power state 0, then as the new acquisition proceeds
+   * - EVENTS
+     - not readable
+     - 0, but bit 12 if an ADC reset is still asserted, and bits 3:0 as below
+   * - ACQUISITIONS, SKEW, DEPTH, SLIP
+     - not readable
+     - 0
+
+Every word in the top and in the core side of the lanes is dropped: the
+lane results, the delay lines, the symbol and phase stages and the framer,
+as well as a packet that was half taken and an answer not yet taken.
+CONTROL.RUN is 1 after the reset, so a core reset during idle returns the
+block to run, with every gate open and a new acquisition. Registers that
+software had changed must be written again.
+
+The ADC sides are not reset. Each lane keeps capturing and writing its FIFO,
+and its ADC gate stays open (or opens, if the block was idle), because the
+lane enables leave reset at run. The FIFO's read side restarts at pointer 0
+while its write pointer runs on, so on release ``lane_blocks`` jumps to twice
+the write pointer, modulo 32, and the lane reads its words from slot 0 on.
+When the write pointer then stands more than eight words past a multiple of
+16, the occupancy reads above eight. The lane sets its overflow bit, EVENTS
+bits 3:0 are set, and acquisition waits until the reads, at one block per
+cycle against 0.9375 blocks written, have brought the occupancy back to
+eight, about 32 cycles for each word above eight. The blocks read in that
+time are discarded, as everything is in acquisition. The same happens at
+power-up when the ADC resets are released before ``rst_core_n``.
+
+rst_adcN_n alone while running
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is one ``rst_adcN_n`` asserted and released in the run power state, in
+functional mode, with every clock running. Lane N's capture registers are
+reset from edge 3 of clk_adcN, and its core side sees the reset on clk_core
+as given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - port or register
+     - during the reset
+     - after the release
+   * - lane N ``lane_status[1]``
+     - 1
+     - 0
+   * - lane N ``lane_status[0]``
+     - unchanged (1)
+     - unchanged
+   * - lane N ``lane_status[3:2]``
+     - held until the top clears them, and cannot be set
+     - sticky as usual
+   * - lane N ``lane_blocks``
+     - 0
+     - counts the words kept, from 0
+   * - lane N ``smp_valid``, ``ted_valid``
+     - 0, because advances are ignored and the lane does not tick
+     - 1 after each tick
+   * - lane N ``smp_data``, ``smp_count``, ``smp_frame``, ``ted_error``
+     - hold the last block
+     - the first ticks bring out the blocks that were left in the lane's pipeline
+   * - other lanes' ports
+     - unchanged, advanced as in acquisition
+     - unchanged
+   * - ``eq_valid``
+     - words already read leave within a few cycles of the loss of frame, then 0
+     - 0 until the new acquisition has filled the delay lines
+   * - ``eq_data``
+     - holds the last word
+     - holds it until the first new word
+   * - ``cfg_ready``, ``sts_*``
+     - unaffected
+     - unaffected
+   * - STATUS
+     - bit 12+N is 1; loop state 0 from the loss of frame; bits 7:4 and 16 read 0; bits 11:8 and 3:2 unchanged
+     - bit 12+N is 0; markers, loop state and bit 16 follow the new acquisition
+   * - EVENTS
+     - bit 12 set once, when the reset begins
+     - held until software clears it
+   * - ACQUISITIONS
+     - one more if the loop was in align or track, unchanged if it was acquiring
+     - unchanged
+   * - SKEW01, SKEW23
+     - hold
+     - new values when the next alignment is measured
+   * - DEPTH01, DEPTH23
+     - hold
+     - follow the new delay lines from the next m0
+   * - SLIP01, SLIP23
+     - hold
+     - cleared at the next m0
+
+Lane N drops every word in its FIFO and every word captured from edge 1 of
+the reset on, because both FIFO pointers return to 0. The word captured on
+edge 5 after the release is the first one kept. The blocks already inside
+the lane's interpolator and detector are not cleared. They stay in its
+registers and leave on ``smp_*`` in the lane's first ticks after the release,
+where the acquisition reads them like any other block, frame flags included.
+
+The loop sees the reset one cycle after the lane pins. If it was tracking,
+the lock-step scheduler stops, because lane N has no credit, and the loop
+returns to acquisition with a loss of frame. Delay-line reads stop at once,
+and the words in the rings are abandoned. The top clears every lane's sticky
+bits, and from then on each of the other lanes is advanced as its blocks
+arrive and its samples are discarded, so their ADC sides keep capturing and
+none of their FIFOs overflows. The configuration logic and both streams are
+not involved, and the register values are kept. The loop acquires again once
+lane N is out of reset and every lane has shown a new marker.
+
+rst_adcN_n alone in idle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In idle every lane's ADC gate and core gate and the top's gates are closed,
+the FIFOs have been drained and ``eq_valid`` is 0. The reset holds lane N's
+ADC gate open while the pin is sampled low, so its capture side is reset.
+The ADC side's reset, seen on the free clk_core, also holds the lane's core
+gate open, so the FIFO's read side clears and the lane reports the reset.
+It holds the top's loop gate open too, so that the scheduler clears the
+lane's credit count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - port or register
+     - during the reset
+     - after the release, until leaving idle
+   * - lane N ``lane_status``
+     - bit 1 is 1, bit 0 is 0
+     - unchanged, so bit 1 stays 1
+   * - lane N ``lane_blocks``
+     - 0
+     - 0
+   * - lane N ``smp_*``, ``ted_*``
+     - hold, valid 0
+     - hold, valid 0
+   * - ``eq_valid``, ``eq_data``
+     - 0, and the last word
+     - unchanged
+   * - ``cfg_ready``, ``sts_*``
+     - unaffected
+     - unaffected
+   * - STATUS
+     - bit 12+N is 1; power state 2
+     - bit 12+N stays 1; power state 2
+   * - EVENTS
+     - bit 12 set once
+     - held until software clears it
+   * - ACQUISITIONS, SKEW, DEPTH, SLIP
+     - unchanged
+     - unchanged
+
+When the capture side leaves reset, its ADC gate closes again and no word is
+written. The lane's core gate closes in the same cycle in which its status
+register would return to 0, so ``lane_status[1]`` keeps 1, STATUS keeps
+showing lane N in reset, and the top's loop gate stays open until leaving
+idle opens the lanes' core gates. Then the status returns to 0 and the block
+leaves idle as usual. No acquisition starts in idle, so ACQUISITIONS does not
+count the reset.
+
+What the testbench checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs of ``tb/agung_tcr_tb.sv`` check these resets from the top's ports:
+
+* ``reset_core``: from six cycles after the assertion ``cfg_ready``,
+  ``sts_valid`` and ``eq_valid`` are 0, and no configuration word is taken
+  from two cycles after it. No output word may appear from three cycles
+  after the assertion until the new stream starts. A read that waits from
+  inside the reset must be taken within eight cycles of the release. Twenty
+  cycles later the writable registers and ID read their reset values, STATUS
+  bits 3:1 and SLIP01 and SLIP23 read 0, ACQUISITIONS reads 0 or 1, and
+  every EVENTS bit but bit 12 reads 0. The stream after the release is
+  checked word for word.
+* ``reset_adc0`` to ``reset_adc3``: STATUS read 20 cycles after the
+  assertion must show the lane's bit 12+N and bits 11:8 and nothing else. A
+  STATUS read made just before the reset must be answered with the value it
+  found. No output word may appear from 200 cycles after the reset until the
+  new stream starts, and every word before that must continue the old one.
+  In the new stream EVENTS bit 12 must be set and the other lanes' overflow
+  bits and every underflow and delay-line bit must be 0, ACQUISITIONS must
+  have counted the acquisition, and SKEW, DEPTH and SLIP must fit the new
+  alignment.
+* ``idle`` and ``capture``: lane 1's and lane 0's ADC resets in idle. Forty
+  cycles after the release STATUS must show the lane in reset, power state 2
+  and every ADC gate bit at 0. ``capture`` also runs an ADC reset whose first
+  kept word carries the marker that the next acquisition pairs.
+* ``config`` with ``+variant=test_mode``: STATUS, the FIFO's sticky bits and
+  their clearing around ADC resets and a core reset, with ``clk_test`` at
+  every root.
+* ``tests/xcheck``: no control output is unknown after reset, also with the
+  ADC resets pulsed before clk_core starts.
+
+The bench does not check these:
+
+* the lane ports themselves, which it sees only through STATUS, EVENTS and
+  the stream, and the exact cycles given above, for which it allows windows
+  of a few cycles, and of 200 cycles after an ADC reset;
+* the value of ``eq_data`` during and after a core reset;
+* the FIFO overflow after a core reset alone. The ``reset_core`` case
+  releases the reset where no lane's write pointer stands more than eight
+  words past a multiple of 16, and the bench expects EVENTS bits 3:0 to read
+  0 after it;
+* an ADC reset that starts during acquisition, which ACQUISITIONS must not
+  count (after power-up the bench accepts 0 or 1), a core reset during idle,
+  and any reset during a power transition;
+* an ADC reset whose blocks left in the lane's pipeline carry a frame flag
+  that changes the pairing. The case generator places each reset where the
+  pairing comes out the same whichever nearby marker the acquisition sees;
+* the top's loop gate staying open after an ADC reset in idle.
 
 Power states
 ------------
@@ -231,17 +521,25 @@ Entering idle:
    scheduler keeps advancing every lane that has a block, discarding its
    samples.
 2. Each lane's ADC gate enable is cleared. The sequencer waits until every
-   lane reports its ADC gate closed, so no more words can arrive.
+   lane reports its ADC gate enable cleared (``lane_status[0]``), so no more
+   words can arrive.
 3. After the last acknowledgement the scheduler goes on draining for 16
    cycles, so that the words still crossing the synchronizers are read too,
-   and then stops. After another 32 cycles, with every FIFO empty and every
-   valid low, the lanes' core gates close, and then the top's gates.
+   and then stops. After another 32 cycles the lanes' core gates close, and
+   four cycles later the top's gates. The sequencer counts these cycles and
+   does not test the FIFOs or the valids; the 48 cycles are what empties them.
 
-Leaving idle reverses the order: the top's gates, the lanes' core gates, the
-ADC gates (waiting for every lane's acknowledgement), and then a new
-acquisition. Words read before step 1 still leave within a few cycles, and then
-``eq_valid`` stays 0 until the new acquisition has filled the delay lines. A write of RUN during a transition is held and acted
+Leaving idle reverses the order: the top's gates, the lanes' core gates (each
+step four cycles), the ADC gates (waiting for every lane's acknowledgement),
+and then a new acquisition. Words read before step 1 still leave within a
+few cycles, and then ``eq_valid`` stays 0 until the new acquisition has
+filled the delay lines. A write of RUN during a transition is held and acted
 on when the transition ends.
+
+The word that a lane captures on the last clk_adcN edge before its ADC gate
+closes is not written then. It is written on the first edge after the gate
+opens again, as the first word after idle, and is read and discarded in the
+acquisition like the rest. An ADC reset in idle drops it.
 
 Top-internal boundaries
 -----------------------
