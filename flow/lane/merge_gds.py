@@ -23,6 +23,8 @@ def read_def(args):
     # The LEF paths in the technology file count from the DEF's folder, so we give our own.
     options.lefdef_config.lef_files = args.lef
     options.lefdef_config.read_lef_with_def = False
+    # Fence regions are placement data, and the kit has no layer for them.
+    options.lefdef_config.produce_regions = False
     layout = db.Layout()
     layout.read(args.def_file, options)
     return layout

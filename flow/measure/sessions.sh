@@ -7,7 +7,15 @@ out=$2
 here=$(dirname "$0")
 work=${MEASURE_BUILD:-build/measure}/$script
 levels=${MEASURE_LEVELS:-"lane top"}
-corners=${MEASURE_CORNERS:-"SS FF"}
+
+# Flat timing is judged at every corner of the specification, the clocks at
+# the slow and fast ones.
+case $script in
+  flat_timing) default_corners="SS TT FF" ;;
+  *) default_corners="SS FF" ;;
+esac
+corners=${MEASURE_CORNERS:-$default_corners}
+
 python=${PYTHON:-python3}
 
 for name in MEASURE_TIMER OPENROAD PLATFORM_DIR; do

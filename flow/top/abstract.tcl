@@ -1,4 +1,4 @@
-# Top hand-off views: the LEF, or the Liberty view of one corner, from one session each
+# Top hand-off views: the LEF, or the Liberty view and SPEF of one corner, from one session each
 source flow/top/settings.tcl
 
 set platform_dir $::env(PLATFORM_DIR)
@@ -6,12 +6,17 @@ set build_dir $::env(TOP_BUILD)
 set view $::env(ABSTRACT_VIEW)
 set view_dir $::env(ABSTRACT_DIR)
 file mkdir $view_dir
+if {[info exists ::env(HANDOFF_THREADS)]} {
+  set thread_count [expr {min($thread_count, $::env(HANDOFF_THREADS))}]
+}
 set_thread_count $thread_count
 set start [clock milliseconds]
 
-# libraries of the corner, the lane's view of that corner and the SRAM
-# The SRAM has one typical view, which stands in at every corner, as in
-# sign-off (with its 10% derate in the constraints).
+# libraries of the corner alone, the lane's view of that corner and the SRAM
+#
+# With a second corner loaded, the fast view would take the slow
+# clock-to-output. The SRAM has one typical view, which stands in at every
+# corner, as in sign-off (with its 10% derate in the constraints).
 if {$view ne "lef"} {
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
@@ -33,7 +38,8 @@ if {$view eq "lef"} {
 }
 
 # timing view, from the functional constraints less their set_driving_cell lines
-set undriven_sdc $view_dir/func_undriven_$view.sdc
+file mkdir $view_dir/abstract
+set undriven_sdc $view_dir/abstract/func_undriven_$view.sdc
 set constraints [open $::env(TOP_SDC_FUNC)]
 set undriven [open $undriven_sdc w]
 puts $undriven "# written by flow/top/abstract.tcl from $::env(TOP_SDC_FUNC), without set_driving_cell"
@@ -49,8 +55,15 @@ set ::clock_tree_built 1
 read_sdc $undriven_sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+
+# The kit has one set of extraction rules, so every corner's SPEF holds the
+# same wires.
+set spef $view_dir/abstract/final_$view.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
 
 write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
   $view_dir/${design_name}_$view.lib
-puts [format "abstract %s_%s.lib: %.1f s" $design_name $view [expr {([clock milliseconds] - $start) / 1000.0}]]
+puts [format "abstract %s_%s.lib, extracted wires: %.1f s" $design_name $view \
+  [expr {([clock milliseconds] - $start) / 1000.0}]]
