@@ -120,9 +120,15 @@ ci: function cells lane-place equiv-lane early-lane early-top \
 # top's levels check reads), the project's own measurements and scan simulations,
 # and the hand-off views. Run it as make -k signoff, so that one miss hides no other,
 # and with SIGNOFF_FLAGS=--record to write the runs' figures to runs/signoff.csv.
+# The project's own scripts read both levels' runs, so they start after the top's
+# run. With -j 2 the lane's run and the top's layout go side by side.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-lane signoff-top measure flat-timing scan-sim-lane scan-sim-top handoff
+signoff:
+	@status=0; \
+	$(MAKE) -k signoff-top || status=1; \
+	$(MAKE) -k measure flat-timing scan-sim-lane scan-sim-top handoff hold-record || status=1; \
+	exit $$status
 
 signoff-lane: lane-back
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/tcr_lane.toml

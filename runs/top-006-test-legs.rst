@@ -81,3 +81,19 @@ grid routed with no overflow and 2.64% hold buffers.
 
 The flat timing of the whole hierarchy on the final build is in the
 measurement run that follows the clean rebuild.
+
+Exceptions narrowed
+-------------------
+
+The same commit narrows the top's functional bound and hold exceptions
+between clk_adcN and clk_core from whole clocks to the sixteen scan ports of
+the lanes' ADC chains (8n to 8n + 3), which is what their reason names. On
+the routed top of run top-003 the sign-off's crossings (7 of 7), slack (36 of
+36), exceptions (3 of 3), constrained (19 of 19) and sdc (24 of 24) checks
+pass with the narrowed constraints, and no other path between those clocks
+appears. Read flat, the synchronizers inside each lane join that lane's
+clk_adcN registers to clk_core, so the flat timing script gives them the
+lane's own bound and hold exception by naming the clk_adcN registers of each
+lane. With that, flat timing of the build above passes in both modes at SS,
+TT and FF (hold at least +0.7 ps, in shift mode at FF, on a scan input of
+lane 0's ADC chain).
