@@ -20,8 +20,8 @@ set corner [need_env MEASURE_CORNER]
 set level [need_env MEASURE_LEVEL]
 set platform_dir [need_env PLATFORM_DIR]
 set parasitics [expr {[info exists ::env(MEASURE_PARASITICS)] ? $::env(MEASURE_PARASITICS) : "required"}]
-if {$corner ni {SS FF}} {
-  puts "FAIL input: corner $corner, expected SS or FF"
+if {$corner ni {SS TT FF}} {
+  puts "FAIL input: corner $corner, expected SS, TT or FF"
   exit 2
 }
 if {$level ni {lane top}} {
@@ -102,7 +102,7 @@ foreach flavour {L R SL} {
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 
 # LVT goes first because the first library sets the units (ps). The SRAM has
-# a typical view only, which serves both corners under its own derate.
+# a typical view only, which serves every corner under its own derate.
 set corner_libs {}
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
@@ -149,6 +149,30 @@ foreach mode $modes {
 }
 foreach mode $modes {
   define_scene ${mode}_$corner -mode $mode -liberty $corner_libs
+}
+
+# lanes' own crossings
+#
+# The top's functional constraints time each lane as a block and except only
+# the scan ports of the lanes' ADC chains. Read flat, the synchronizers inside
+# lane N join its clk_adcN registers to clk_core, and they get the lane's own
+# bound and hold exception (constraints/tcr_lane_func.sdc). Only lane N has
+# clk_adcN registers, so naming them keeps every other path between the
+# clocks timed.
+if {$level eq "top" && "func" in $modes} {
+  set_mode func
+  foreach inst $lane_instances {
+    set lane [string index $inst end]
+    set adc_registers [all_registers -clock clk_adc$lane]
+    if {[llength $adc_registers] == 0} {
+      puts "FAIL input: no clk_adc$lane registers in $inst"
+      exit 2
+    }
+    set_max_delay 1000 -ignore_clock_latency -from $adc_registers -to [get_clocks clk_core]
+    set_false_path -hold -from $adc_registers -to [get_clocks clk_core]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $adc_registers
+    set_false_path -hold -from [get_clocks clk_core] -to $adc_registers
+  }
 }
 
 # parasitics
