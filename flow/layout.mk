@@ -396,6 +396,8 @@ measure-bad:
 	  MEASURE_OUT=$(MEASURE_BAD)/clocks_no_spef.csv $(MEASURE_TIMER) -exit flow/measure/clocks.tcl || status=1; \
 	flow/measure/expect.sh flat_timing env $(MEASURE_BAD_SESSION) MEASURE_PARASITICS=none \
 	  MEASURE_OUT=$(MEASURE_BAD)/flat_timing.csv $(MEASURE_TIMER) -exit flow/measure/flat_timing.tcl || status=1; \
+	flow/measure/expect.sh flat_timing_typical env $(MEASURE_BAD_SESSION) MEASURE_CORNER=TT MEASURE_PARASITICS=none \
+	  MEASURE_OUT=$(MEASURE_BAD)/flat_timing_typical.csv $(MEASURE_TIMER) -exit flow/measure/flat_timing.tcl || status=1; \
 	flow/measure/expect.sh hold $(PYTHON) flow/measure/hold.py --level lane=$(MEASURE_CASES)/bad_hold_lane.def \
 	  $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --out $(MEASURE_BAD)/hold.csv || status=1; \
 	flow/measure/expect.sh hold_no_tree $(PYTHON) flow/measure/hold.py --level lane=$(MEASURE_CASES)/bad_cells_lane.def \

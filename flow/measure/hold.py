@@ -31,6 +31,7 @@ class Netlist:
                 if inst == "PIN":
                     direction = design.pins.get(pin, "INOUT")
                     end = ("PIN", pin)
+                    self.net_of[end] = net
                     if direction == "INPUT":
                         self.driver[net] = end
                     else:
@@ -59,14 +60,17 @@ class Netlist:
 
     def source(self, inst, through):
         """First driver upstream of inst that is not one of the cells that through accepts."""
+        return self.upstream(self.net_of[(inst, self.pin_of(inst, "INPUT"))], through)
+
+    def upstream(self, net, through):
+        """First driver of net, or before it, that is not one of the cells that through accepts."""
         seen = set()
         while True:
-            net = self.net_of[(inst, self.pin_of(inst, "INPUT"))]
             driver = self.driver.get(net)
             if driver is None or driver[0] == "PIN" or not through(driver[0]) or driver[0] in seen:
                 return driver
             seen.add(driver[0])
-            inst = driver[0]
+            net = self.net_of[(driver[0], self.pin_of(driver[0], "INPUT"))]
 
     def sinks(self, inst, through):
         """Every load downstream of inst beyond the cells that through accepts."""
@@ -91,7 +95,21 @@ def classify(netlist, inst, hold_cells, partition, memory, adc_ports, scan_ports
     loads = netlist.sinks(inst, lambda name: name in hold_cells)
     driver = netlist.source(inst, lambda name: name in hold_cells)
     origin = netlist.source(inst, lambda name: BUFFER_CELL.match(netlist.master(name)) is not None)
+    return end_class(netlist, loads, driver, origin, partition, memory, adc_ports, scan_ports)
 
+
+def classify_endpoint(netlist, end, hold_cells, partition, memory, adc_ports, scan_ports):
+    """Class that a hold buffer in front of a timing endpoint, (instance, pin) or ("PIN", port), would get."""
+    net = netlist.net_of.get(end)
+    if net is None:
+        raise layout.InputError(f"the endpoint {'/'.join(end)} is on no net")
+    driver = netlist.upstream(net, lambda name: name in hold_cells)
+    origin = netlist.upstream(net, lambda name: BUFFER_CELL.match(netlist.master(name)) is not None)
+    return end_class(netlist, [end], driver, origin, partition, memory, adc_ports, scan_ports)
+
+
+def end_class(netlist, loads, driver, origin, partition, memory, adc_ports, scan_ports):
+    """The first class that fits the loads after a hold buffer, the driver before it and the data's origin."""
     def is_port(end, pattern):
         return end is not None and end[0] == "PIN" and re.match(pattern, end[1]) is not None
 
@@ -111,7 +129,8 @@ def classify(netlist, inst, hold_cells, partition, memory, adc_ports, scan_ports
     return "other"
 
 
-def measure(level, def_path, macros, partition, memory, adc_ports, scan_ports, listing):
+def read_level(def_path, macros):
+    """The netlist of a level's DEF, which must hold a clock tree."""
     design = layout.read_def(def_path, macros)
     netlist = Netlist(design, macros)
     tree = [net for net in design.clock_nets
@@ -119,6 +138,11 @@ def measure(level, def_path, macros, partition, memory, adc_ports, scan_ports, l
             and BUFFER_CELL.match(netlist.master(netlist.driver[net][0]))]
     if not tree:
         raise layout.InputError(f"{def_path} holds no clock tree, so hold has not been repaired in it")
+    return design, netlist
+
+
+def find_hold_cells(design, macros):
+    """Area of every hold buffer by name, the standard-cell area, and the counts by name and by cell type."""
     standard_area = 0.0
     hold_cells = {}
     by_name = 0
@@ -135,7 +159,13 @@ def measure(level, def_path, macros, partition, memory, adc_ports, scan_ports, l
             by_name += named
             by_cell += typed
     if standard_area == 0:
-        raise layout.InputError(f"{def_path} has no standard cells")
+        raise layout.InputError(f"{design.path} has no standard cells")
+    return hold_cells, standard_area, by_name, by_cell
+
+
+def measure(level, def_path, macros, partition, memory, adc_ports, scan_ports, listing):
+    design, netlist = read_level(def_path, macros)
+    hold_cells, standard_area, by_name, by_cell = find_hold_cells(design, macros)
 
     count = defaultdict(int)
     area = defaultdict(float)
