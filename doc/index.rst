@@ -12,4 +12,5 @@ laser-link modem, in ASAP7 at 1.0 GHz.
    interface
    verification
    integration
+   handoff
    design_review
