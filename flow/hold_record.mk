@@ -124,6 +124,9 @@ measure-power: export MEASURE_POWER_TOP_DEF = $(MEASURE_TOP_DEF)
 
 .PHONY: measure-power-lanes
 
+# measure-power runs these with its own, side by side.
+MEASURE_POWER_LANE_RUNS = $(foreach lane,$(MEASURE_POWER_OTHER_LANES),tcr_lane_$(lane)_idle tcr_lane_$(lane)_workload)
+
 measure-power-lanes:
 	@mkdir -p $(MEASURE_POWER)
 	@for lane in $(MEASURE_POWER_OTHER_LANES); do \
@@ -132,9 +135,6 @@ measure-power-lanes:
 	    rm -rf $(MEASURE_POWER)/$$name; \
 	    $(PYTHON) flow/measure/power.py config --include signoff/tcr_lane.toml --name $$name --run $$run \
 	      --instance dut.$$lane --out $(MEASURE_POWER)/$$name.toml || exit 2; \
-	    $(SIGNOFF) run -j $(MEASURE_THREADS) $(MEASURE_POWER)/$$name.toml --only power \
-	      --out $(MEASURE_POWER)/$$name > $(MEASURE_POWER)/$$name.log 2>&1 || true; \
-	    tail -n 1 $(MEASURE_POWER)/$$name.log; \
 	  done; \
 	done
 

@@ -363,6 +363,8 @@ measure-ir:
 # level with the window of each run taken from its case files.
 MEASURE_POWER := $(MEASURE_BUILD)/power
 MEASURE_POWER_LEVELS := tcr_lane agung_tcr
+# Each power run is a sign-off run of its own, and several go side by side.
+MEASURE_POWER_JOBS ?= 5
 
 measure-power:
 	@mkdir -p $(MEASURE_POWER)
@@ -370,11 +372,11 @@ measure-power:
 	  for run in idle workload; do \
 	    $(PYTHON) flow/measure/power.py config --include signoff/$$level.toml --name $${level}_$$run \
 	      --run $$run --out $(MEASURE_POWER)/$${level}_$$run.toml || exit 2; \
-	    $(SIGNOFF) run -j $(MEASURE_THREADS) $(MEASURE_POWER)/$${level}_$$run.toml --only power \
-	      --out $(MEASURE_POWER)/$${level}_$$run > $(MEASURE_POWER)/$${level}_$$run.log 2>&1 || true; \
-	    tail -n 1 $(MEASURE_POWER)/$${level}_$$run.log; \
 	  done; \
 	done
+	@printf '%s\n' $(foreach level,$(MEASURE_POWER_LEVELS),$(level)_idle $(level)_workload) $(MEASURE_POWER_LANE_RUNS) \
+	  | xargs -P $(MEASURE_POWER_JOBS) -I {} sh -c '$(SIGNOFF) run -j $(MEASURE_THREADS) $(MEASURE_POWER)/{}.toml --only power \
+	      --out $(MEASURE_POWER)/{} > $(MEASURE_POWER)/{}.log 2>&1; tail -n 1 $(MEASURE_POWER)/{}.log'
 	$(PYTHON) flow/measure/power.py ratio \
 	  --level lane=$(MEASURE_POWER)/tcr_lane_idle/report.json,$(MEASURE_POWER)/tcr_lane_workload/report.json \
 	  --level top=$(MEASURE_POWER)/agung_tcr_idle/report.json,$(MEASURE_POWER)/agung_tcr_workload/report.json \
