@@ -54,7 +54,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +then=capture",
       "+test=reset_core",
       "+test=reset_adc0",
       "+test=reset_adc1",
@@ -62,7 +62,7 @@
       "+test=reset_adc3",
       "+test=skew",
       "+test=drift",
-      "+test=phase",
+      "+test=phase +then=taps",
       "+test=config",
       "+test=config +variant=test_mode"
     ]

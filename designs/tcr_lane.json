@@ -51,7 +51,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +then=capture",
       "+test=reset_core",
       "+test=reset_adc0",
       "+test=reset_adc1",
@@ -59,7 +59,7 @@
       "+test=reset_adc3",
       "+test=skew",
       "+test=drift",
-      "+test=phase",
+      "+test=phase +then=taps",
       "+test=config",
       "+test=config +variant=test_mode"
     ]

@@ -12,8 +12,9 @@ configuration and status streams against the interface page.
 Case files
 ----------
 
-Each run named ``+test=NAME`` reads the folder ``tests/cases/NAME/``. All
-files are for ``$readmemh``, one value per line.
+Each run named ``+test=NAME`` reads the folder ``tests/cases/NAME/``, and
+``+then=LATER`` plays the cases named in LATER (separated by commas) after
+it in the same run. All files are for ``$readmemh``, one value per line.
 
 ================ ===================================================================
 file             lines
@@ -32,7 +33,7 @@ four lanes reach the core in the same cycles and the lock-step pairing is the
 one the model computes. The clk_core period is the bench's ``+period_ns``.
 
 Event kinds, with ``time`` in core cycles for kinds 1 to 7 and in clk_adc
-cycles (the word index) for kinds 8 and 9:
+cycles (the word index) for kinds 8 to 10:
 
 ==== ================================================================
 kind meaning
@@ -47,7 +48,14 @@ kind meaning
 7    from this cycle on, no output word may appear until the next segment
 8    assert ``rst_adcN_n`` of lane ``arg``
 9    release ``rst_adcN_n`` of lane ``arg``
+10   hold clk_adc low for ``arg`` cycles before the edge that captures
+     word ``time`` (once in a case)
 ==== ================================================================
+
+A later case of a run starts on a falling edge of clk_core with every reset
+asserted and clk_adc restarting low, which is the phase of time 0, so the
+pairing still holds. The design keeps the state that the case before left,
+as it would after any other start.
 
 Segments
 --------
@@ -68,19 +76,48 @@ run               purpose
 ================= ==============================================================
 workload          sustained traffic after lock; prints ``FIGURE symbols_per_kcycle``
                   and ``FIGURE samples_per_cycle``; the power workload
-idle              idle entered at full load, ADC clocks running, then run again (R8, R17)
+idle, then        idle entered at full load, ADC clocks running, then run again (R8,
+capture           R17), with lane 1's ADC reset in idle; then the capture case on
+                  lane 0: an ADC reset in idle, and an ADC reset whose first kept
+                  word carries the frame marker that the next acquisition pairs,
+                  with clk_adc held low for 16 cycles just after that word's edge
 reset_core        ``rst_core_n`` alone in mid-traffic, and a configuration access in
                   the first cycle after it (R7)
 reset_adc0 .. 3   each ``rst_adcN_n`` alone in mid-traffic at the skew limit (R7)
 skew              1,024 ADC samples of skew, a lane started late and a drift ramp (R3)
 drift             fixed lane drifts of 0.1 and 0.5 output samples (R2)
-phase             the phase and loop-output case of R1, with a +50 ppm symbol offset
+phase, then taps  the phase and loop-output case of R1, with a +50 ppm symbol offset;
+                  then the taps case: clipped full-scale samples, and NOM_RATIO at
+                  0.75, 1.6, 1.95, 0.3, 0.52, 0.05, 0.14, 0.9, 0.35, 0.57 and 1.3
+                  in eleven acquisitions, the last with RATE_SLOPE at -32,768 and
+                  KI at 127, then a twelfth at the nominal ratio with KD at -80
+                  and the drift trackers running after 100 blocks
 config            packets with ``sts_ready`` held low, malformed and unknown packets
 config, test mode the config case with ``+variant=test_mode``: ``test_mode`` is 1,
                   the design follows clk_test and ignores clk_core, and the status,
                   FIFO overflow and underflow and sticky clearing are checked
                   around ADC resets and a core reset
 ================= ==============================================================
+
+The taps case puts the interpolator outputs on tap bases that the nominal
+ratio never selects. For example, r = 0.75 puts output 2 on base 0, r = 1.6
+output 6 on base 8 and r = 1.95 output 5 on base 9, and together with the
+other runs every output meets every base that it can select. At the larger
+ratios the last outputs of a block lie past the held window and take the
+clamped base P, so the model's held-window assertion is off for this case
+alone, and every output word is still checked bit for bit. In the eleventh
+acquisition the ratio moves by several steps from one block to the next, so a
+lane that took its ratio multiples outside its ticks would use a ratio one
+block early. The twelfth runs the drift trackers with a negative KD, whose
+sign the loop's copy of LOOP_GAIN must keep.
+
+In idle the bench reads STATUS after every ADC reset that is released there.
+The lane's core branch is gated again once its reset has been released, so
+its status pin keeps what it took in the last open cycle, and STATUS shows
+that ADC side in reset until leaving idle opens the lanes' core gates. In the
+second reset of the capture case, a FIFO that counted the stalled word
+before writing it would hand over stale data in its place. The lane would
+then miss the marker, and the next acquisition would pair other frames.
 
 The loop latencies are measured by ``tests/latency``, which looks inside the
 design, and the four-state check after reset by ``tests/xcheck`` (with

@@ -23,6 +23,7 @@ MARGIN_CYCLES = 150
 OVERRUN_BLOCKS = 64
 PLACE_STEP = 8
 ADC_RESET_WORDS = 24
+FIFO_WORDS = 8
 
 KIND_DATA = 0
 KIND_CORE_RESET = 1
@@ -34,7 +35,10 @@ KIND_REACQUIRE = 6
 KIND_QUIET = 7
 KIND_ADC_RESET = 8
 KIND_ADC_RELEASE = 9
+KIND_ADC_HOLD = 10
 
+ADDRESS_NOM_RATIO = 0x05
+ADDRESS_RATE_SLOPE = 0x06
 ADDRESS_LOOP_GAIN = 0x07
 ADDRESS_DRIFT_HOLD = 0x08
 
@@ -61,6 +65,10 @@ MARGIN_BLOCKS = block_at_cycle(MARGIN_CYCLES + CAPTURE_CYCLES)
 POWER_ON_RELEASE_WORD = 12
 POWER_ON_START = block_at_cycle(cycle_at_word(POWER_ON_RELEASE_WORD + 1))
 
+# The first word that a lane keeps after rst_adcN_n rises is the one presented four
+# clk_adc cycles later: two synchronizer stages and the two cycles that the reset is held.
+FIRST_KEPT_WORD = 4
+
 
 @dataclass
 class Acquisition:
@@ -85,6 +93,7 @@ class Case:
     cycles: int
     stimulus: dict
     window: bool = False
+    held_window_rule: bool = True
     events: list = field(default_factory=list)
     acquisitions: list = field(default_factory=list)
     writes: list = field(default_factory=list)
@@ -110,7 +119,7 @@ class Case:
     # event list
 
     def add(self, kind, arg, time, data=None):
-        period = ADC_PERIOD_PS if kind in (KIND_ADC_RESET, KIND_ADC_RELEASE) else CORE_PERIOD_PS
+        period = ADC_PERIOD_PS if kind in (KIND_ADC_RESET, KIND_ADC_RELEASE, KIND_ADC_HOLD) else CORE_PERIOD_PS
         self.events.append(Event(time * period, kind, arg, time, data))
 
     def visible_markers(self, dropped, shift=0):
@@ -200,6 +209,45 @@ class Case:
         self.start_acquisition(first, last, dropped)
         return word
 
+    def adc_reset_stall(self, lane, nominal_cycle, hold_words):
+        """ADC reset of one lane whose first kept word is a frame marker, with clk_adc
+        held low after that word's edge, so the word is captured but not yet written.
+
+        The new acquisition pairs that marker, and pairs other markers if the lane
+        misses it, so a FIFO that counts the word before writing it shows in the stream.
+        """
+        earliest = word_at_cycle(nominal_cycle) + ADC_RESET_WORDS + FIRST_KEPT_WORD
+        marker = min(b // 2 for b in self.markers[lane] if b // 2 >= earliest)
+        release = marker - FIRST_KEPT_WORD
+        word = release - ADC_RESET_WORDS
+        dropped = {lane: (2 * word, 2 * release)}
+        first = 2 * word
+
+        # The acquisition starts with the loss of frame, within a FIFO's depth of the
+        # reset word and well before the marker, so the general margin does not apply.
+        outcomes = set()
+        for shift in (-4, 0, 4):
+            for start in range(first - 2 * FIFO_WORDS, first + 8):
+                found = tcr_model.acquire(self.visible_markers(dropped, shift), start)
+                outcomes.add(None if found is None else (found[1], tuple(found[2]), found[3][lane]))
+        if len(outcomes) != 1:
+            raise ValueError("%s: the acquisition after the stalled reset is ambiguous" % self.name)
+        found = tcr_model.acquire(self.visible_markers(dropped), first)
+        if found[3][lane] != 2 * marker:
+            raise ValueError("%s: the acquisition does not pair lane %d's first marker" % (self.name, lane))
+        without = self.visible_markers(dropped)
+        without[lane] = [b for b in without[lane] if b != 2 * marker]
+        if tcr_model.acquire(without, first)[1:] == found[1:]:
+            raise ValueError("%s: the acquisition would be the same without the marker" % self.name)
+
+        self.add(KIND_ADC_RESET, lane, word)
+        self.add(KIND_ADC_RELEASE, lane, release)
+        self.add(KIND_ADC_HOLD, hold_words, marker + 1)
+        self.add(KIND_QUIET, 0, cycle_at_word(word) + 60)
+        self.cut(2 * word)
+        self.start_acquisition(first, first, dropped)
+        return word
+
     def idle(self, nominal_enter, nominal_leave, reset_lane=None):
         enter = nominal_enter
         self.add(KIND_IDLE, 0, enter)
@@ -253,7 +301,8 @@ def build_segments(case):
         registers = registers_at(case, m0)
         cut = acquisition.cut if acquisition.cut is not None else data_end
         segment = tcr_model.run_segment(case.samples, m0, reference, skew, registers,
-                                        min(cut + OVERRUN_BLOCKS, data_end), trace=True)
+                                        min(cut + OVERRUN_BLOCKS, data_end), trace=True,
+                                        held_window_rule=case.held_window_rule)
         before_cut = sum(1 for b in segment.word_blocks if b < cut - OVERRUN_BLOCKS)
         if before_cut < 200:
             raise ValueError("%s: segment from block %d gives only %d words before its cut" % (case.name, m0, before_cut))
@@ -426,6 +475,62 @@ def config():
     return case
 
 
+# Together with 1.3 and the nominal ratio of the other runs, these reach every pair of
+# output and tap base that the interpolator can select.
+TAPS_RATIOS = (0.75, 1.6, 1.95, 0.3, 0.52, 0.05, 0.14, 0.9, 0.35, 0.57)
+
+
+def ratio_word(ratio):
+    return int(round(ratio * (1 << 15)))
+
+
+def taps():
+    # Clipped full-scale samples drive every Farrow output into saturation, and each
+    # acquisition takes another NOM_RATIO, so that over the case every output meets
+    # every tap base it can select, with the last bases clamped to P. For example
+    # r = 0.75 puts output 2 on base 0, r = 1.6 output 6 on base 8 and r = 1.95 output
+    # 5 on base 9. In the next acquisition the steepest RATE_SLOPE and the largest KI
+    # move the ratio by several steps from one block to the next. The last one runs at
+    # the nominal ratio with a negative KD for drift trackers that start after 100 blocks.
+    skew_words = (2, 3, 0, 1)
+    case = Case("taps", 13800, dict(BASE, seed=70, amplitude=115.0, skew_words=skew_words,
+                                    frame_offset_words=frame_offset(skew_words), ppm=-10.0, start_error=0.3,
+                                    drift=(0.0, 0.05, -0.04, 0.02), carrier_phase=1.7, carrier_offset_hz=90e3),
+                held_window_rule=False)
+    case.power_on()
+    case.config_write(100, ADDRESS_DRIFT_HOLD, 0xFFFF)
+    case.config_write(110, ADDRESS_NOM_RATIO, ratio_word(TAPS_RATIOS[0]))
+    for number, ratio in enumerate(TAPS_RATIOS[1:]):
+        start = 1000 * (number + 1)
+        case.config_write(start - 100, ADDRESS_NOM_RATIO, ratio_word(ratio))
+        case.reacquire(start)
+    start = 1000 * len(TAPS_RATIOS)
+    case.config_write(start - 100, ADDRESS_NOM_RATIO, ratio_word(1.3))
+    case.config_write(start - 90, ADDRESS_RATE_SLOPE, 0x8000)
+    case.config_write(start - 80, ADDRESS_LOOP_GAIN, Registers(kp=16, ki=127, kd=0).loop_gain_word())
+    case.reacquire(start)
+    start += 1500
+    case.config_write(start - 100, ADDRESS_NOM_RATIO, PKG["NOM_RATIO_RESET"])
+    case.config_write(start - 90, ADDRESS_RATE_SLOPE, PKG["RATE_SLOPE_RESET"] & 0xFFFF)
+    case.config_write(start - 80, ADDRESS_LOOP_GAIN, Registers(kd=-80).loop_gain_word())
+    case.config_write(start - 70, ADDRESS_DRIFT_HOLD, 100)
+    case.reacquire(start)
+    return case
+
+
+def capture():
+    # Lane 0, whose capture side the lane-level checks watch: an ADC reset in idle, and
+    # one whose first kept word meets a stalled clk_adc.
+    skew_words = (1, 0, 3, 2)
+    case = Case("capture", 7000, dict(BASE, seed=80, skew_words=skew_words, frame_offset_words=frame_offset(skew_words),
+                                      ppm=15.0, start_error=-0.4, drift=(0.04, 0.0, -0.05, 0.03),
+                                      carrier_phase=-2.2, carrier_offset_hz=-90e3))
+    case.power_on()
+    case.idle(1500, 2800, reset_lane=0)
+    case.adc_reset_stall(0, 4300, 16)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -438,6 +543,8 @@ RUNS = {
     "drift": drift,
     "phase": phase,
     "config": config,
+    "taps": taps,
+    "capture": capture,
 }
 
 

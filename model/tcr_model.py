@@ -127,8 +127,12 @@ def check_signed(value, width, what):
 
 # interpolator control and Farrow filter
 
-def tap_positions(phase, carry, ratio, lane_samples=PKG["LANE_SAMPLES"]):
-    """Tap base and 8-bit fraction of every output of one block."""
+def tap_positions(phase, carry, ratio, lane_samples=PKG["LANE_SAMPLES"], held_window_rule=True):
+    """Tap base and 8-bit fraction of every output of one block.
+
+    A ratio far from the block count breaks the held-window rule by design, and
+    with held_window_rule off the base is clamped as the datapath page gives it.
+    """
     phase12 = phase >> 12
     first = (4096 - phase12) * ratio
     spacing = ratio << 12
@@ -137,7 +141,7 @@ def tap_positions(phase, carry, ratio, lane_samples=PKG["LANE_SAMPLES"]):
         position = first + j * spacing
         base = position >> 27
         mu = (position >> 19) & 255
-        if base > lane_samples:
+        if base > lane_samples and held_window_rule:
             raise ModelCheckError("tap base %d of output %d lies past the held window (R1)" % (base, j + 1))
         taps.append((min(base, lane_samples), mu))
     return taps
@@ -185,12 +189,13 @@ class Gardner:
 class LanePipeline:
     """Interpolator and detector of one lane, one block per call."""
 
-    def __init__(self, lane_samples=PKG["LANE_SAMPLES"]):
+    def __init__(self, lane_samples=PKG["LANE_SAMPLES"], held_window_rule=True):
         self.lane_samples = lane_samples
+        self.held_window_rule = held_window_rule
         self.detector = Gardner()
 
     def block(self, window, phase, carry, parity, ratio):
-        taps = tap_positions(phase, carry, ratio, self.lane_samples)
+        taps = tap_positions(phase, carry, ratio, self.lane_samples, self.held_window_rule)
         outputs = interpolate(window, taps)
         samples, error = self.detector.block(outputs, parity)
         return samples, error, taps
@@ -486,7 +491,7 @@ class Segment:
 
 
 def run_segment(samples, m0, reference, skew_blocks, registers, stop_block,
-                lane_samples=PKG["LANE_SAMPLES"], trace=False):
+                lane_samples=PKG["LANE_SAMPLES"], trace=False, held_window_rule=True):
     """Track from m0 up to (not including) stop_block and collect the output words.
 
     samples[l] is lane l's arrival sample stream; block m is samples
@@ -496,7 +501,7 @@ def run_segment(samples, m0, reference, skew_blocks, registers, stop_block,
     m0 = int(m0)
     skew_blocks = [int(b) for b in skew_blocks]
     loop = TimingLoop(registers, skew_blocks, P)
-    lanes = [LanePipeline(P) for _ in range(4)]
+    lanes = [LanePipeline(P, held_window_rule) for _ in range(4)]
     lines = DelayLines(loop.first_symbol, P)
     path = SymbolPath(P)
     segment = Segment(m0, reference, list(skew_blocks), registers,

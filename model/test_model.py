@@ -336,10 +336,64 @@ def misaligned_lane_is_caught():
 
 
 @test
+def taps_case_reaches_edge_bases():
+    case, segments, studies = built("taps")
+    reached = set()
+    low = 0
+    for number, segment in enumerate(segments):
+        for entry in segment.trace:
+            m = entry["m"]
+            for lane in range(4):
+                taps = entry["lanes"][lane][3]
+                window = case.samples[lane][P * m - 1:P * m + P + 3].tolist()
+                for index, (base, mu) in enumerate(taps):
+                    reached.add((number, index + 1, base))
+                    if index == 4 and unclamped_farrow(*window[base:base + 4], mu) < -128:
+                        low += 1
+    for number, output, base in ((0, 2, 0), (1, 6, 8), (2, 5, 9)):
+        assert (number, output, base) in reached, "segment %d never puts output %d on base %d" % (number, output, base)
+    assert low > 500, "output 5 saturates low only %d times" % low
+    assert any(segment.held_window_uses > 1000 for segment in segments)
+    sloped = segments[-2]
+    assert sloped.registers.rate_slope == -32768 and sloped.registers.ki == 127
+    steps = [abs(b["ratio"] - a["ratio"]) for a, b in zip(sloped.trace, sloped.trace[1:])]
+    assert sum(step >= 4 for step in steps) > 150, "the ratio seldom moves by 4 steps in a block"
+    last = segments[-1]
+    assert last.registers.kd < 0 and sum(1 for entry in last.trace if any(entry["loop"]["dl"])) > 1000
+
+    # with the nominal ratio of the other runs, every output meets every base it can select
+    nominal = set()
+    for phase in range(0, 1 << 24, 1 << 12):
+        for index, (base, mu) in enumerate(tcr_model.tap_positions(phase, 1, PKG["NOM_RATIO_RESET"])):
+            nominal.add((index + 1, base))
+    selectable = {(j, b) for j in range(1, P + 1) for b in range(min(2 * j - 1, P) + 1)}
+    missing = selectable - nominal - {(output, base) for number, output, base in reached}
+    assert not missing, "pairs of output and tap base never reached: %s" % sorted(missing)
+
+
+def unclamped_farrow(xm1, x0, x1, x2, mu):
+    s2 = xm1 - x0 - x1 + x2
+    s1 = -xm1 - x0 + 3 * x1 - x2
+    return x0 + ((((s2 * mu) >> 8) + s1) * mu >> 9)
+
+
+@test
+def capture_case_stalls_on_a_marker():
+    case, segments, studies = built("capture")
+    events = {event.kind: event for event in case.events if event.kind >= gen_cases.KIND_ADC_RESET}
+    release = max(e.time for e in case.events if e.kind == gen_cases.KIND_ADC_RELEASE and e.arg == 0)
+    hold = events[gen_cases.KIND_ADC_HOLD]
+    first_kept = release + gen_cases.FIRST_KEPT_WORD
+    assert hold.time == first_kept + 1 and hold.arg >= 8
+    assert 2 * first_kept in case.markers[0]
+    assert len(segments) == 3
+
+
+@test
 def cases_regenerate_identically():
     missing = []
     with tempfile.TemporaryDirectory() as folder:
-        for name in ("workload", "drift", "skew", "phase"):
+        for name in ("workload", "drift", "skew", "phase", "taps", "capture"):
             case, segments, studies = built(name)
             gen_cases.write_case(case, segments, folder)
             for item in ("meta", "adc0", "adc1", "adc2", "adc3", "events", "expected"):

@@ -205,6 +205,8 @@ module agung_tcr_tb;
   int                adc_event_lane [0:EVENTS_MAX-1];
   int                adc_event_time [0:EVENTS_MAX-1];
   int                adc_event_next;
+  int                adc_hold_word;
+  int                adc_hold_periods;
   bit                core_release_in_file;
   bit [3:0]          adc_release_in_file;
   int                initial_core_release;
@@ -302,6 +304,8 @@ module agung_tcr_tb;
   bit                late_probe_done;
   bit                config_sequence_done;
   int                idle_probe_at;
+  int                idle_release_probe_at;
+  int                idle_release_lane;
   int                adc_probe_at;
   int                adc_probe_lane;
   int                adc_pre_probe_at;
@@ -314,6 +318,12 @@ module agung_tcr_tb;
   bit                test_mode_run;
   int                bench_period_ps;
   bit                fifo_overrun;
+
+  // cases of a run, played one after another
+  string             case_root;
+  string             case_names [$];
+  int                case_index;
+  bit                adc_clock_done;
 
   // reporting
   function automatic void fail(string what);
@@ -328,7 +338,11 @@ module agung_tcr_tb;
   endfunction
 
   function automatic int adc_word_cycle(int word);
-    return int'((longint'(word) * adc_period_ps) / core_period_ps);
+    longint time_ps;
+    time_ps = longint'(word) * adc_period_ps;
+    if (adc_hold_word >= 0 && word >= adc_hold_word)
+      time_ps += longint'(adc_hold_periods) * adc_period_ps;
+    return int'(time_ps / core_period_ps);
   endfunction
 
   function automatic logic [ADC_WORD_W:0] adc_word(int lane, int index);
@@ -458,6 +472,8 @@ module agung_tcr_tb;
       lines++;
     core_event_count = 0;
     adc_event_count = 0;
+    adc_hold_word = -1;
+    adc_hold_periods = 0;
     data_lines = 0;
     for (int i = 0; i < lines; i++) begin
       int kind;
@@ -482,6 +498,11 @@ module agung_tcr_tb;
           data_lines++;
         end
         core_event_count++;
+      end else if (kind == 10) begin
+        if (adc_hold_word >= 0)
+          fail($sformatf("events.hex line %0d: a second clk_adc hold", i));
+        adc_hold_word = time_value;
+        adc_hold_periods = arg;
       end else if (kind == 8 || kind == 9) begin
         if (arg > 3)
           fail($sformatf("events.hex line %0d: ADC lane %0d", i, arg));
@@ -1331,6 +1352,16 @@ module agung_tcr_tb;
       end
     end
 
+    // In idle a lane's core branch is gated again once its ADC reset has been released, so
+    // its status pin holds what it took in the last open cycle: ADC side in reset. It reads
+    // so until leaving idle opens the lanes' core gates.
+    if (cycle == idle_release_probe_at) begin
+      if (!model_run && quiet(100) && !current_active && event_queue.size() == 0)
+        probe_read(A_STATUS, CK_PLAIN, 32'(1 << (12 + idle_release_lane)) | 32'h0000_0008, 32'h0000_FF0C);
+      else
+        note("STATUS after the ADC release in idle not read, a case event is near");
+    end
+
     // An ADC domain in reset shows in STATUS. In run mode the loop is back in acquisition
     // with no marker seen, because the lane in reset keeps clearing them.
     if (cycle == adc_probe_at) begin
@@ -1596,10 +1627,14 @@ module agung_tcr_tb;
     int high_ps;
     low_ps = adc_period_ps / 2;
     high_ps = adc_period_ps - low_ps;
-    while (adc_clock_run) begin
+    for (int word = 0; adc_clock_run; word++) begin
+      // an event of kind 10 holds the clock low before the edge that captures this word
+      if (word == adc_hold_word)
+        #((adc_hold_periods * adc_period_ps) * 1ps);
       #(low_ps * 1ps) clk_adc = 1'b1;
       #(high_ps * 1ps) clk_adc = 1'b0;
     end
+    adc_clock_done = 1;
   endtask
 
   // ADC words and ADC resets, one word a clk_adc cycle; the clocks stop when the data ends
@@ -1632,6 +1667,10 @@ module agung_tcr_tb;
           rst_adc_n[adc_event_lane[adc_event_next]] = 1'b1;
           if (index > 0 && !in_reset)
             probe_read(A_ID);
+          if (index > 0 && !model_run && !run_intent && idle_probe_at >= 0 && cycle > idle_probe_at) begin
+            idle_release_probe_at = cycle + 40;
+            idle_release_lane = adc_event_lane[adc_event_next];
+          end
         end
         adc_event_next++;
       end
@@ -1670,7 +1709,7 @@ module agung_tcr_tb;
       if (cycle >= run_cycles) begin
         if ((!current_active && answer_queue.size() == 0 && event_queue.size() == 0) || drain == DRAIN_MAX) begin
           final_checks();
-          finish_run();
+          return;
         end
         drain++;
       end
@@ -1682,18 +1721,18 @@ module agung_tcr_tb;
     end
   endtask
 
-  task automatic watchdog();
+  task automatic watchdog(int index, int cycles);
     longint limit_ps;
-    limit_ps = (longint'(run_cycles) + DRAIN_MAX + 1000) * longint'(bench_period_ps);
+    limit_ps = (longint'(cycles) + DRAIN_MAX + 1000) * longint'(bench_period_ps);
     #(limit_ps * 1ps);
-    fail("watchdog: the run did not end in time");
-    finish_run();
+    if (case_index == index) begin
+      fail("watchdog: the run did not end in time");
+      finish_run();
+    end
   endtask
 
-  initial begin
-    clk_core = 1'b0;
-    clk_adc = 1'b0;
-    clk_test = 1'b0;
+  // bench state at the start of each case, as at time 0
+  function automatic void start_state();
     rst_core_n = 1'b0;
     rst_adc_n = 4'b0;
     adc_data[0] = '0;
@@ -1704,21 +1743,19 @@ module agung_tcr_tb;
     cfg_valid = 1'b0;
     cfg_data = 32'h0;
     sts_ready = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
 
     cycle = 0;
-    fails = 0;
-    notes = 0;
-    finished = 0;
     adc_clock_run = 1;
+    adc_clock_done = 0;
     in_reset = 1;
     release_pending = 0;
     reset_assert_cycle = 0;
     reset_release_cycle = -1;
     core_event_next = 0;
     adc_event_next = 0;
+    event_queue.delete();
+    probe_queue.delete();
+    answer_queue.delete();
     current_active = 0;
     current_is_release_read = 0;
     current_word = 0;
@@ -1749,6 +1786,8 @@ module agung_tcr_tb;
     late_probe_done = 0;
     config_sequence_done = 0;
     idle_probe_at = -1;
+    idle_release_probe_at = -1;
+    idle_release_lane = 0;
     adc_probe_at = -1;
     adc_probe_lane = 0;
     adc_pre_probe_at = -1;
@@ -1774,6 +1813,46 @@ module agung_tcr_tb;
     model_reset();
     nom_step_at_segment = model_nom_step;
     drift_hold_at_segment = model_drift_hold;
+  endfunction
+
+  // One case from reset to its end. A later case of the run starts on a falling edge of
+  // clk_core with clk_adc low, which is the phase of time 0 that the model assumes, and
+  // with every reset asserted. The design keeps whatever state the last case left.
+  task automatic play_case(string name);
+    test_name = name;
+    case_dir = {case_root, "/", name};
+    start_state();
+    load_case();
+    if (test_mode_run)
+      test_mode_setup();
+    if (fails != 0)
+      finish_run();
+
+    fork
+      watchdog(case_index, run_cycles);
+    join_none
+    if (!test_mode_run)
+      fork
+        adc_clock();
+        adc_driver();
+      join_none
+    core_loop();
+  endtask
+
+  initial begin
+    string later;
+    int from;
+
+    clk_core = 1'b0;
+    clk_adc = 1'b0;
+    clk_test = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    fails = 0;
+    notes = 0;
+    finished = 0;
+    case_index = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
@@ -1794,27 +1873,37 @@ module agung_tcr_tb;
     if (core_period_ps < 100)
       fail($sformatf("+period_ns=%f is too short", period_ns));
     bench_period_ps = test_mode_run ? TEST_PERIOD_PS : core_period_ps;
-    if (!$value$plusargs("case_root=%s", case_dir))
-      case_dir = "tests/cases";
-    case_dir = {case_dir, "/", test_name};
+    if (!$value$plusargs("case_root=%s", case_root))
+      case_root = "tests/cases";
 
-    load_case();
-    if (test_mode_run)
-      test_mode_setup();
-    if (fails != 0)
-      finish_run();
+    // +then=NAME[,NAME] plays more cases after the first, in the same run
+    case_names.push_back(test_name);
+    if ($value$plusargs("then=%s", later)) begin
+      from = 0;
+      for (int i = 0; i <= later.len(); i++)
+        if (i == later.len() || later[i] == ",") begin
+          if (i > from)
+            case_names.push_back(later.substr(from, i - 1));
+          from = i + 1;
+        end
+      if (test_mode_run)
+        fail("+then cannot follow a test-mode run");
+    end
 
     fork
       core_clock();
       test_clock();
-      core_loop();
-      watchdog();
     join_none
-    if (!test_mode_run)
-      fork
-        adc_clock();
-        adc_driver();
-      join_none
+    for (int i = 0; i < case_names.size(); i++) begin
+      if (i > 0) begin
+        wait (adc_clock_done);
+        @(negedge clk_core);
+        $display("BENCH next case %s at %0t", case_names[i], $realtime);
+      end
+      case_index = i;
+      play_case(case_names[i]);
+    end
+    finish_run();
   end
 
 endmodule

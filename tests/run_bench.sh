@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 build_dir=${BENCH_BUILD_DIR:-build/tb/bench}
 period_ns=${PERIOD_NS:-1}
 case_root=${CASE_ROOT:-tests/cases}
-runs=${RUNS:-"workload idle reset_core reset_adc0 reset_adc1 reset_adc2 reset_adc3 skew drift phase config config:test_mode"}
+runs=${RUNS:-"workload idle+capture reset_core reset_adc0 reset_adc1 reset_adc2 reset_adc3 skew drift phase+taps config config:test_mode"}
 
 # design files: the RTL folder's own list if it has one, else package first
 if [ -f rtl/files.f ]; then
@@ -39,13 +39,17 @@ passed=0
 failed=0
 total_start=$(date +%s.%N)
 for run in $runs; do
-  log="$build_dir/${run/:/_}.log"
+  log="$build_dir/${run//[:+]/_}.log"
   start=$(date +%s.%N)
-  # a run named case:variant reuses the case's files with +variant=variant
-  case_name=${run%%:*}
-  variant=()
-  [ "$case_name" != "$run" ] && variant=("+variant=${run#*:}")
-  "$build_dir/agung_tcr_tb" "+test=$case_name" "${variant[@]}" "+case_root=$case_root" "+period_ns=$period_ns" > "$log" 2>&1
+  # A run named case:variant reuses the case's files with +variant=variant, and one
+  # named case+later plays the later cases after the first with +then=later.
+  case_name=${run%%[:+]*}
+  extra=()
+  case $run in
+    *:*) extra=("+variant=${run#*:}") ;;
+    *+*) extra=("+then=${run#*+}") ;;
+  esac
+  "$build_dir/agung_tcr_tb" "+test=$case_name" "${extra[@]}" "+case_root=$case_root" "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
