@@ -69,6 +69,13 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # power grid
+#
+# M8 and M9 carry the whole block from the bumps. Their straps have the kit's
+# greatest width (2.0 um) at the spacing of wide metal (1.0 um), and the rails
+# alternate every 3.0 um, so a 16 um bump pad covers two or three straps of
+# its own rail wherever it falls. Both patterns are centred on the die. An
+# SRAM gets two M7 pairs of its own, in its middle to keep its pin column
+# clear. The V6 cut pitch leaves 46 nm between cuts, against the kit's 45 nm.
 set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.072
@@ -82,15 +89,20 @@ set m7_width 0.544
 set m7_spacing 0.352
 set m7_pitch 10.8
 set m7_offset 2.0
-set mesh_width 1.6
-set mesh_spacing 1.6
-set mesh_pitch 21.6
-set mesh_offset 4.0
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch 6.0
+set m8_offset 2.16
+set m9_offset 1.995
 set sram_strap_width 0.12
 set sram_strap_spacing 0.072
 set sram_strap_pitch 2.16
 set sram_strap_offset 0.5
-set m6_m7_cut_pitch {0.34 0.08}
+set sram_m7_spacing 0.096
+set sram_m7_pitch 2.7
+set sram_m7_offset 2.51
+set sram_m7_pairs 2
+set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
