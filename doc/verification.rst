@@ -139,10 +139,69 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``2f33749``, the last commit that changed ``rtl/``.
-At the freeze the bench passes all eleven runs bit for bit against the model,
+At the freeze the bench passed all eleven runs of the time bit for bit against
+the model,
 coverage reaches 99.1% of lines and 97.5% of branches at the top and 100% of
 both in the lane, and the routed lane passes its whole sign-off but for the
 mutant score, which is a matter of the bench. From here on an RTL change
 needs a reason from a report, a review case or a failing test, and is
 recorded in ``runs/`` with it. Coverage joins the sign-off checks that CI
 runs at both levels.
+
+Mutant draws
+------------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. With the taps and capture cases the lane catches 28 of 30 and
+20 of 20 at the default draw, and 28 of 30 at seeds 1 and 2. The top catches
+29 of 30 at its default draw, but 25 of 30 at seeds 1 and 2, one below the
+bar of 26. Those two draws are not the sign-off's and are listed here as
+misses. Their survivors fall into these groups:
+
+* Equivalent by construction: a Farrow ``t_q`` or ``mu_q`` reset value that
+  is multiplied by the other, which resets to 0; a ``partial_q`` reset value
+  that the shift by 9 drops; a forced LSB that cannot change a ``> 63``
+  compare; an SRAM write-data reload on the edge where the SRAM takes it.
+* Visible only at lane outputs that the top ignores: reset values seen only
+  in the first blocks after a core reset, which the top discards during
+  acquisition, and ``smp_valid`` and ``ted_valid``, which the top never reads.
+* Clock gates stuck open (the delay-line and symbol-path gates), which show
+  only as idle power. The bench does not measure power.
+* The lane's core reset stretch shortened by one or two cycles, which the
+  top covers by holding its advances at 0 for longer.
+* The marker count's saturation value, which differs only after 1,919 blocks
+  without a marker, where the skew limit already rejects every pairing.
+* The underflow bit made non-sticky, since an underflow needs an overrun
+  whose own sticky bit keeps the fault up.
+* The delay-line overflow input of the acquisition stuck at 0. An overflow
+  needs the lanes about 1,000 output samples apart, which no case reaches,
+  so the delay-line overflow has no test.
+* The loop output at the integrator's lower limit, which needs the
+  integrator at its rail with KP at 0 or below. Offsets of 3,000 to 7,000 ppm
+  with KP = 0 did not wind it past about a tenth of its range in the model.
+
+Known weaknesses
+----------------
+
+These were found by probes of the RTL bench and by reading the RTL. None is
+covered by a failing run, and the RTL stays frozen.
+
+* A core reset alone can raise a FIFO overflow event. The ADC side of a lane
+  keeps writing while ``rst_core_n`` is low, and the FIFO's read side starts
+  again at slot 0. If the write pointer is then more than 8 words past a
+  multiple of 16, the lane reports an overflow (EVENTS bits 3:0) and
+  acquisition waits about 32 cycles for each word over. The reset_core case
+  releases the reset with the pointer at 1, so it never shows this, and a
+  scratch copy of the case with the release 24 cycles later failed on the
+  EVENTS read. The interface page gives the mechanism, and the integration
+  page asks for ``rst_core_n`` to be released no later than the ADC resets at
+  power-up, and for EVENTS to be cleared afterwards.
+* After an ADC reset in idle, the lane's ADC-reset status bit stays set,
+  because it is written on the lane's gated core clock, whose gate closes in
+  the cycle the reset ends. The top's loop gate opens on that bit, so the loop
+  branch runs until idle ends. It costs idle power (the idle run includes
+  such a reset), and the measured ratio stays within its limit.
+* Blocks left in a lane's pipeline when its ADC reset is asserted come out
+  after the release, frame flags included, and acquisition counts them. The
+  case generator places resets where this cannot change the pairing, so the
+  behaviour is not verified.
