@@ -50,6 +50,11 @@ foreach inst [$block getInsts] {
 }
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+# Over an SRAM the macro blocks M1 to M4, so M6 carries every horizontal route
+# that crosses it, and the gcells at its edges overflowed by one track. M6
+# gives up less of its tracks than the other layers.
+set_global_routing_layer_adjustment $sram_free_layer $sram_free_adjustment
+
 # The route is kept even with overflow, so that the congestion report and the
 # database show where. The detailed route refuses a database with overflow.
 global_route -congestion_iterations $congestion_iterations -allow_congestion \

@@ -49,6 +49,8 @@ set post_cts_setup_margin 10
 # routing
 set layer_adjustment 0.15
 set sram_column_layer M5
+set sram_free_layer M6
+set sram_free_adjustment 0.05
 set sram_column_margin 0.012
 set congestion_iterations 100
 set route_end_iteration 64
