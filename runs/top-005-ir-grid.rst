@@ -154,7 +154,14 @@ top-003), routes 296.8 mm of signal wire (300.7 mm) and ends with no fault.
 The cut pitches keep the rule deck's spacings: 46 nm between V6 cuts and
 between V7 cuts (45 nm), 74 nm between V8 cuts (57 nm), and 34 nm between the
 V5 bars (33 nm), and the M8 and M9 straps are at the deck's greatest width,
-2.0 um, and 1.0 um apart.
+2.0 um, and 1.0 um apart. The sign-off ``routing`` and ``drc`` checks pass on
+run e (no open, short or router fault, and no judged marker in the 87 windows
+that the deck ran on). The denser arrays raise the markers of two rules that
+stock blocks break too and that are not judged, cuts narrower than the metal
+above them::
+
+    V7.M8.AUX.2   11,882 in top-004, 44,549 in run e
+    V6.M7.AUX.2    1,613 in top-004,  7,615 in run e
 
 Slack after routing, in ps, from the routed timing report of each build:
 
@@ -175,9 +182,10 @@ grid's alone.
 Not checked
 -----------
 
-Only the ``power``, ``ir`` and ``routing`` checks of the sign-off ran on these
-builds. Timing, DRC, LVS and the rest were not run on them. The bump map is
-our assumption until the chip's is known, and the lane's grid is unchanged,
-so its own run (0.22%) stands. The global route's margin at the inner SRAMs'
-pin columns stays at one track, and a change anywhere in the grid or the
-placement can tip the flow over it again.
+Only the ``power``, ``ir``, ``routing`` and ``drc`` checks of the sign-off ran
+on these builds, the last two on runs d and e alone (run d's DRC was stopped
+unfinished once run e replaced it). Timing, LVS and the rest were not run on
+them. The bump map is our assumption until the chip's is known, and the lane's
+grid is unchanged, so its own run (0.22%) stands. The global route's margin at
+the inner SRAMs' pin columns stays at one track, and a change anywhere in the
+grid or the placement can tip the flow over it again.
