@@ -305,6 +305,7 @@ top-clean-back:
 
 MEASURE_BUILD := build/measure
 MEASURE_LANE_DEF ?= $(LANE_BUILD)/final.def
+MEASURE_LANE_PLACED_DEF ?= $(LANE_BUILD)/9_detail_place.def
 MEASURE_LANE_SPEF ?= $(LANE_BUILD)/final.spef
 MEASURE_LANE_LEF ?= $(LANE_VIEW_DIR)/tcr_lane.lef
 MEASURE_TOP_DEF ?= $(TOP_BUILD)/final.def
@@ -348,8 +349,9 @@ measure-hold:
 	  --listing $(MEASURE_BUILD)/hold_buffers.txt --out runs/measure-hold.csv
 
 measure-vt:
-	$(PYTHON) flow/measure/cells.py --lane-def $(MEASURE_LANE_DEF) --top-def $(MEASURE_TOP_DEF) \
-	  $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --partition-lef $(MEASURE_LANE_LEF) --out runs/measure-vt.csv
+	$(PYTHON) flow/measure/cells.py --lane-def $(MEASURE_LANE_DEF) --lane-placed-def $(MEASURE_LANE_PLACED_DEF) \
+	  --top-def $(MEASURE_TOP_DEF) $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --partition-lef $(MEASURE_LANE_LEF) \
+	  --out runs/measure-vt.csv
 
 # Sign-off's IR check of each level, from the runs of 'make signoff' or any --out folder
 MEASURE_LANE_SIGNOFF ?= build/signoff/tcr_lane

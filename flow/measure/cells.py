@@ -45,7 +45,7 @@ def vt_rows(level, design, macros):
     return rows
 
 
-def utilization_row(level, design, macros):
+def utilization_row(level, design, macros, judged=True):
     left, bottom, right, top = design.core()
     core_area = (right - left) * (top - bottom) / design.units ** 2
     used = 0.0
@@ -57,9 +57,11 @@ def utilization_row(level, design, macros):
     value = 100.0 * used / core_area
     low = LANE_UTILIZATION - UTILIZATION_TOLERANCE
     high = LANE_UTILIZATION + UTILIZATION_TOLERANCE
+    detail = f"{used:.1f} um2 of cells, taps and macros in {core_area:.1f} um2 of core"
+    if not judged:
+        return [level, design.path, "utilization_routed_pct", f"{value:.2f}", "", "", detail]
     verdict = "pass" if low <= value <= high else "FAIL"
-    return [level, design.path, "utilization_pct", f"{value:.2f}", f"{low:g} to {high:g}", verdict,
-            f"{used:.1f} um2 of cells, taps and macros in {core_area:.1f} um2 of core"]
+    return [level, design.path, "utilization_pct", f"{value:.2f}", f"{low:g} to {high:g}", verdict, detail]
 
 
 def channel_rows(level, design, macros, partition):
@@ -89,6 +91,8 @@ def channel_rows(level, design, macros, partition):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lane-def", required=True)
+    parser.add_argument("--lane-placed-def",
+                        help="the placed lane, on which the 58% is judged; the routed figure is then given beside it")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", action="append", default=[], help="technology, cells and macros")
     parser.add_argument("--partition-lef", required=True)
@@ -107,7 +111,14 @@ def main():
     try:
         lane = layout.read_def(args.lane_def, macros, nets=False)
         rows += vt_rows("lane", lane, macros)
-        rows.append(utilization_row("lane", lane, macros))
+        # The 58% is the floorplan's figure, held on the placed lane. The clock
+        # tree, the hold buffers and the repairs after it come on top.
+        if args.lane_placed_def:
+            placed = layout.read_def(args.lane_placed_def, macros, nets=False)
+            rows.append(utilization_row("lane", placed, macros))
+            rows.append(utilization_row("lane", lane, macros, judged=False))
+        else:
+            rows.append(utilization_row("lane", lane, macros))
     except (layout.InputError, ValueError, IndexError) as error:
         failed_inputs.append(f"lane: {error}")
         rows.append(["lane", args.lane_def, "all", "", "", "FAIL", f"not measured: {error}"])
