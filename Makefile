@@ -121,13 +121,14 @@ ci: function cells lane-place equiv-lane early-lane early-top \
 # and the hand-off views. Run it as make -k signoff, so that one miss hides no other,
 # and with SIGNOFF_FLAGS=--record to write the runs' figures to runs/signoff.csv.
 # The project's own scripts read both levels' runs, so they start after the top's
-# run. With -j 2 the lane's run and the top's layout go side by side.
+# run, one after another because some share a work folder (measure includes flat
+# timing). With -j 2 the lane's run and the top's layout go side by side.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) -k signoff-top || status=1; \
-	$(MAKE) -k measure flat-timing scan-sim-lane scan-sim-top handoff hold-record || status=1; \
+	$(MAKE) -k -j 1 measure scan-sim-lane scan-sim-top handoff hold-record || status=1; \
 	exit $$status
 
 signoff-lane: lane-back
