@@ -18,3 +18,7 @@ top-002,32592 cells 4733 flops (lanes as placed views),5185x516,10_detail_place 
 007,17648 cells 3267 flops,1050x342,14_final (75 ps clk_test source latency on clk_core in shift; not kept),0,0,,,,0,not run,,,007-shift-clock-offset.rst
 top-003,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (routed; whole sign-off),0,0,43.8,8.4,6.3,0,0,5927,73.8,top-003-back-end.rst
 top-004,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (whole sign-off recorded; IR VSS 2.502%),0,0,43.8,8.4,6.3,0,0,5927,73.8,top-004-whole-signoff-recorded.rst
+top-005e,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (bump-fed grid; built from scratch),0,0,36.8,9.4,9.4,0,0,,,top-005-ir-grid.rst
+top-006,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (clk_test legs; build of top-005),0,0,28.1,9.6,8.9,0,not run,,,top-006-test-legs.rst
+signoff-001 lane,17648 cells 3267 flops,1050x342,14_final (clean rebuild; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3138.5,60.5,signoff-001-clean-rebuild.rst
+signoff-001 top,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (clean rebuild; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-001-clean-rebuild.rst

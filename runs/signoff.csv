@@ -1,32 +1,32 @@
 name,figure,value
 agung_tcr,bench_samples_per_cycle,10
 agung_tcr,bench_symbols_per_kcycle,4501
-agung_tcr,cell_area_um2,5927.35
+agung_tcr,cell_area_um2,6127.57
 agung_tcr,core_area_um2,39008.2
 agung_tcr,die_area_um2,39462.2
 agung_tcr,excepted_endpoints,82
 agung_tcr,exceptions,10
-agung_tcr,hold_slack_ns,0.006271
+agung_tcr,hold_slack_ns,0.009038
 agung_tcr,max_delays_ns,1
 agung_tcr,period_ns,1
-agung_tcr,power_mw,117.057
-agung_tcr,setup_slack_ns,0.04384
+agung_tcr,power_mw,117.245
+agung_tcr,setup_slack_ns,0.030303
 agung_tcr,symbol_rate_margin,1
 agung_tcr,synth_cells,32584
 agung_tcr,timed_endpoints,21664
-agung_tcr,wire_length_um,300734
+agung_tcr,wire_length_um,303617
 tcr_lane,bench_samples_per_cycle,10
 tcr_lane,bench_symbols_per_kcycle,4501
-tcr_lane,cell_area_um2,3138.52
+tcr_lane,cell_area_um2,3138.49
 tcr_lane,core_area_um2,5235.68
 tcr_lane,die_area_um2,5397.81
 tcr_lane,excepted_endpoints,196
 tcr_lane,exceptions,10
-tcr_lane,hold_slack_ns,0.007897
+tcr_lane,hold_slack_ns,0.007031
 tcr_lane,max_delays_ns,1
 tcr_lane,period_ns,1
-tcr_lane,power_mw,12.6683
-tcr_lane,setup_slack_ns,0.030348
+tcr_lane,power_mw,12.6645
+tcr_lane,setup_slack_ns,0.028956
 tcr_lane,synth_cells,17648
 tcr_lane,timed_endpoints,13236
-tcr_lane,wire_length_um,104023
+tcr_lane,wire_length_um,104009
