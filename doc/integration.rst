@@ -63,36 +63,36 @@ Clocks
      - pin
      - frequency
      - uncertainty, setup and hold
-     - insertion in the block at SS and FF (measure-001)
+     - insertion in the block at SS and FF (signoff-001)
      - skew in the block at SS and FF
    * - clk_core
      - north
      - 1.0 GHz
      - 30 ps, 10 ps
-     - 259.5 to 325.3 ps, 155.3 to 199.1 ps
-     - 65.8 ps, 43.8 ps
+     - 258.4 to 322.7 ps, 154.1 to 203.2 ps
+     - 64.2 ps, 49.0 ps
    * - clk_adc0 to clk_adc2
      - south, under each lane
      - 468.75 MHz
      - 64 ps, 10 ps
-     - 181.9 to 258.3 ps, 106.0 to 155.4 ps
-     - 75.3 ps, 48.7 ps
+     - 182.4 to 258.8 ps, 106.4 to 155.5 ps
+     - 75.4 ps, 48.6 ps
    * - clk_adc3
      - south, under lane 3
      - 468.75 MHz
      - 64 ps, 10 ps
-     - 215.5 to 290.8 ps, 128.2 to 176.8 ps
-     - 75.3 ps, 48.7 ps
+     - 216.9 to 292.3 ps, 128.9 to 177.5 ps
+     - 75.4 ps, 48.6 ps
    * - clk_test
      - west
      - 100 MHz
      - 300 ps, 10 ps
-     - up to 386 ps at SS (top-003)
+     - mean 397 ps at SS (signoff-001)
      - not measured
 
 The block was closed with the uncertainties in the table. The insertion
 ranges run from the earliest to the latest sink, lanes included, in flat
-timing of the routed lane under the first routed top, with late arrivals
+timing of the routed lane under the routed top of the clean rebuild, with late arrivals
 and the 5% derate. The limits are 600 ps of insertion and 100 ps of skew for
 clk_core (80 ps within a lane), and 350 ps and 80 ps for each clk_adcN.
 clk_adc3 takes one buffer more than the others, because its pin is 132 um of
@@ -103,8 +103,8 @@ The chip must give each clock pin the following.
 * clk_core comes from the chip synthesizer at 1.0 GHz. Its jitter and the
   chip's skew to the pin must stay within the 30 ps setup and 10 ps hold
   uncertainty. Every port budget of clk_core counts from the clock's mean
-  arrival at the block's registers, which was 272.7 ps at SS and 165.7 ps
-  at FF over the top's 4,737 sinks in run top-003. The Liberty view gives
+  arrival at the block's registers, which was 275.5 ps at SS and 165.2 ps
+  at FF over the top's 4,737 sinks in run signoff-001. The Liberty view gives
   each port's timing against the clock pin with that insertion included,
   so chip timing can use it directly, and the chip's tree should reach the
   block's pin that much ahead of the registers it talks to.
@@ -123,8 +123,8 @@ The chip must give each clock pin the following.
   constraints allow a window of 10 ps between the two pins, either way, at
   every corner. On the routed top of run top-003, which had no chains, the
   clk_adc pins came about 30 ps early at FF and 47 ps at SS. With the chains
-  the clk_core pin less the clk_adc pin reads -9.3 to +1.2 ps at SS and -1.8
-  to +2.2 ps at FF (run top-006). The chip needs to bring clk_test to the
+  the clk_core pin less the clk_adc pin reads -6.8 to +1.8 ps at SS and -1.6
+  to +4.0 ps at FF (run signoff-001). The chip needs to bring clk_test to the
   block's pin only.
 
 Resets and their order
@@ -291,46 +291,52 @@ The tester keeps a fifth of the 10 ns period outside the block, and the
 minimum of 0 keeps hold at every port.
 
 Against these budgets the top passed its sign-off timing in both modes at
-every corner in run top-003: setup +43.8 ps and hold +24.3 ps at SS in
-functional mode, hold +8.4 ps at FF in functional mode and +6.3 ps in shift
-mode. The lane passed alone in run 006d (setup +30.3 ps and hold +24.4 ps at
-SS, hold +7.9 ps at FF). The sign-off times the top with the lane's timing
-views, so the paths inside the lanes are checked flat by the project's own
-measurements. Flat timing met both corners in functional mode and missed
-shift-mode hold (measure-001, see Open items).
+every corner in run signoff-001: setup +30.3 ps and hold +20.6 ps at SS in
+functional mode, hold +9.5 ps at FF in functional mode and +9.0 ps in shift
+mode. The lane passed alone in the same run (setup +29.0 ps and hold +24.1
+ps at SS, hold +7.0 ps at FF). The sign-off times the top with the lane's
+timing views, so the paths inside the lanes are checked flat by the
+project's own measurements. Flat timing met setup and hold in both modes at
+SS, TT and FF (signoff-001), with the lanes' synchronizers under the lane's
+own crossing bound.
 
 Supply pins and IR drop
 -----------------------
 
 The block has one supply pair, VDD and VSS. The lane's grid brings its
-supplies to M5 straps, which the top reaches with M6 straps under an M7 to
-M9 mesh. The pins are the M9 straps: in run top-003 each net had 13, 1.6 um
-wide and 139.3 um long at a pitch of 21.6 um. The VSS drop is still open
-(see Open items), and closing it may change these straps. The
-specification plans a source at each bump above the block, on the chip's
-regular bump pitch, and anything outside the bumps belongs to the chip. The
-sign-off's IR check feeds each net over its M9 pin shapes.
+supplies to M5 straps. The top crosses each lane strap near its midpoint with
+an M6 pair of the lane's own grid, joins M6 to an M7 grid, and spreads the
+current on an M8 and M9 mesh of 2.0 um straps, one rail every 3.0 um, both
+rails alternating and centred on the die (run top-005). The block's supply
+pins are its M9 straps.
+
+The specification feeds each rail at source points on the M9 straps under
+its bumps. No document gives the chip's bump map, so the sign-off
+configuration assumes one: each rail's bumps on a 43.2 um square lattice,
+the VDD lattice half a pitch off the VSS one in both directions, with 16 um
+pads that feed every M9 strap of their rail under them. Chip integration must
+give the block bumps at least as dense, or take the drop again with its own
+map. The figures below rest on this assumption.
 
 The static IR drop limit of under 3% per rail is shared between the levels
 in the locked limits: the top takes 2.5% (17.5 mV at 0.7 V) from the bumps
 to the lane pins, and each lane 0.4% (2.8 mV) from its pins to the M1 rails,
-2.9% in all.
+2.9% in all. Each lane counts with the 12.66 mW of its own whole run.
 
 ===== ============================ ============================ ================
 rail  top (limit 2.5%)             lane (limit 0.4%)            sum (under 3%)
 ===== ============================ ============================ ================
-VDD   2.180% (measure-001)         0.206% (measure-001)         2.39%
-VSS   2.502% (top-004)             0.221% (measure-001)         2.72%
+VDD   1.776% (signoff-001)         0.208% (signoff-001)         1.98%
+VSS   1.977% (signoff-001)         0.217% (signoff-001)         2.19%
 ===== ============================ ============================ ================
 
-The VDD figure of the top counts each lane at its timing view's power. The
-VSS figure of run top-004 counts each lane at the 12.67 mW of its own
-whole run, which raised the top's drop from 2.32% to 2.502%, over its share
-by 0.002 points. Both runs take their currents from the sustained workload.
+Fed over every M9 strap instead of the bumps, the same grid reads 1.05% on
+VSS and 0.96% on VDD (run top-005e). The worst points with the bumps are the
+corner SRAMs (SRAM 3 on VSS, SRAM 0 on VDD).
 
-In run top-004 the block drew 117.1 mW at TT on the sustained workload, with
-each SRAM at 5 mW and each lane at 12.67 mW. Its standard cells drew 75.0 mW
-at full load and 4.87 mW in idle, 6.49% (measure-001).
+In run signoff-001 the block drew 117.2 mW at TT on the sustained workload,
+with each SRAM at 5 mW and each lane at 12.66 mW. The idle ratio of its
+standard cells is 6.97% (``doc/handoff.rst``, Power).
 
 SRAM model
 ----------
@@ -361,7 +367,7 @@ the delay lines have filled again after leaving idle.
 Both the ADC clocks and clk_core must keep running through idle, because
 the handshake with each ADC branch and the configuration stream need them.
 The block's idle standard-cell power must be at most 15% of its full-load
-power, and it read 6.49% in run measure-001. If clk_core is stopped,
+power, and it read 6.97% in run signoff-001. If clk_core is stopped,
 ``rst_core_n`` must be asserted before the block is used again.
 
 ADC frame assumption
@@ -400,20 +406,21 @@ SDC         constraints for each mode, functional and shift
 Open items
 ----------
 
-The block is not signed off. Each item below has a row in ``signoff/pending``
-or in the README's status table, and leaves this list when that row goes.
+Both levels read SIGNOFF PASS from one clean rebuild (run signoff-001), and
+``signoff/pending`` is empty. These remain, none of them a sign-off item:
 
-========================== ============================================ =========================== ===========================
-item                       figure                                       run                         row
-========================== ============================================ =========================== ===========================
-top VSS IR drop            2.502% against the top's 2.5%                top-004                     ``agung_tcr:ir:drop/VSS``
-lane mutant score          24 of 30 caught, 80% against 85%             sign-off ``mutants``        ``tcr_lane:mutants:all``
-top levels check           open while the lane's own run is open        top-004                     ``agung_tcr:levels``
-flat shift-mode hold       -9.8 ps at SS, -23.0 ps at FF, inside the    measure-001; clk_test       ``flat_timing_shift_hold``
-                           lanes from the clk_adc side to the clk_core  chains of top-006 not yet
-                           side                                         measured flat
-lane routed utilization    60.5% routed, 58.3% placed, against 58%      measure-001, 005            README
-========================== ============================================ =========================== ===========================
+========================== ============================================ ===========================
+item                       figure                                       where
+========================== ============================================ ===========================
+bump map                   the IR figures rest on an assumed 43.2 um    runs/top-005-ir-grid.rst
+                           lattice
+top mutants at draws 1, 2  25 of 30 caught, against 26 (the default     doc/verification.rst,
+                           draw passes at 29 of 30)                     Mutant draws
+core reset alone           can raise a FIFO overflow event while the    doc/verification.rst,
+                           ADC sides keep writing                       Known weaknesses
+loop gate after an ADC     stays open until idle ends                   doc/verification.rst,
+reset in idle                                                           Known weaknesses
+========================== ============================================ ===========================
 
 These limits stand by design and are not open items: capture-mode timing is
 not constrained, the SRAM figures are estimates, and the ADC frame length is

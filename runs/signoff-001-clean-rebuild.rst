@@ -70,6 +70,23 @@ project's own, both fixed and run again on this build:
   of flat timing passed, and ``make signoff`` now runs its scripts one at a
   time (commit ``9904c49``).
 
+The other scripts passed on the first pass:
+
+======================== ====================================================
+script                   result
+======================== ====================================================
+measure-clocks           every insertion and skew within its limit
+measure-hold             hold buffers 2.42% (lane) and 2.96% (top)
+measure-ir               VSS 2.19% and VDD 1.98% summed over the levels
+measure-power            idle 5.25 mW against 75.22 mW at full load, 6.97%
+scan-sim-lane, -top      8 of 8 and 52 of 52 checks (every chain, and the SRAMs held)
+handoff                  11 views a level, 7 of 7 read-backs passed at each
+hold-record              no endpoint fails after routing at SS, TT or FF
+======================== ====================================================
+
+Because measure-vt failed in that pass, ``make signoff`` itself exited with
+an error, although every script passed once its own fault was fixed.
+
 Flat timing across the hierarchy, one corner a session:
 
 ====== ================ ================ ================ ================
