@@ -35,6 +35,18 @@ agung_tcr   SIGNOFF PASS: 29 passed; not applicable: frozen, antenna,
 ``record`` is not applicable because the runs wrote their figures to
 ``runs/signoff.csv``, which this commit carries.
 
+``make release`` then ran the release bars on the same build, each level
+into a folder of its own:
+
+=========== ================================================================
+level       release run
+=========== ================================================================
+tcr_lane    SIGNOFF PASS: 28 passed (record 17 of 17); not applicable:
+            frozen, macros, antenna, rebuilt, levels, faults
+agung_tcr   SIGNOFF PASS: 30 passed (levels, record 18 of 18); not
+            applicable: frozen, antenna, rebuilt, faults
+=========== ================================================================
+
 Main figures
 ------------
 
