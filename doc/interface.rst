@@ -245,6 +245,12 @@ after edge 4. On clk_core, ``cfg_ready`` then rises on edge 5, and the first
 configuration word is taken on edge 6. On clk_adcN, the word captured on
 edge 5 is the first one kept.
 
+``rst_core_n`` is also sampled by a two-stage synchronizer on each lane's
+free clk_adcN, because it restarts the write side of the lane's FIFO. The
+core side must still be in reset when the cleared write pointer has come
+back to it, so ``rst_core_n`` must be low for at least 16 clk_core cycles
+while the ADC clocks run.
+
 The ADC side's reset reaches clk_core through a second two-stage
 synchronizer. ``lane_status[1]`` and the cleared ``lane_blocks`` therefore
 appear at the lane pins on the third clk_core edge after the synchronized
@@ -289,7 +295,7 @@ ADC resets stay high, in functional mode.
      - results of the first blocks of acquisition
    * - lane ``lane_blocks``
      - 0
-     - twice the synchronized write pointer (below)
+     - counts the blocks written after the release, from 0
    * - lane ``lane_status``
      - 0
      - bits 1:0 follow the ADC side, sticky bits from 0
@@ -301,7 +307,7 @@ ADC resets stay high, in functional mode.
      - loop state 0, power state 0, then as the new acquisition proceeds
    * - EVENTS
      - not readable
-     - 0, but bit 12 if an ADC reset is still asserted, and bits 3:0 as below
+     - 0, but bit 12 if an ADC reset is still asserted
    * - ACQUISITIONS, SKEW, DEPTH, SLIP
      - not readable
      - 0
@@ -313,18 +319,17 @@ CONTROL.RUN is 1 after the reset, so a core reset during idle returns the
 block to run, with every gate open and a new acquisition. Registers that
 software had changed must be written again.
 
-The ADC sides are not reset. Each lane keeps capturing and writing its FIFO,
-and its ADC gate stays open (or opens, if the block was idle), because the
-lane enables leave reset at run. The FIFO's read side restarts at pointer 0
-while its write pointer runs on, so on release ``lane_blocks`` jumps to twice
-the write pointer, modulo 32, and the lane reads its words from slot 0 on.
-When the write pointer then stands more than eight words past a multiple of
-16, the occupancy reads above eight. The lane sets its overflow bit, EVENTS
-bits 3:0 are set, and acquisition waits until the reads, at one block per
-cycle against 0.9375 blocks written, have brought the occupancy back to
-eight, about 32 cycles for each word above eight. The blocks read in that
-time are discarded, as everything is in acquisition. The same happens at
-power-up when the ADC resets are released before ``rst_core_n``.
+The capture registers are not reset, but each lane's FIFO restarts. While
+its clk_adcN synchronizer samples ``rst_core_n`` low, the lane holds the
+FIFO's write pointer at 0 and its ADC gate open (also in idle), so both
+pointers leave reset at 0 together and every word in the FIFO is dropped.
+Counting the first clk_adcN edge that samples the pin high as edge 1, the
+word captured on edge 2 is the first one written after the release. The
+first block that the lane delivers is block A of that word, and the blocks
+follow in order from there. ``lane_blocks`` counts from 0, the FIFO's
+occupancy stays within its eight words, and no overflow or underflow is
+reported, wherever the write pointer stood when the reset came. The same
+holds at power-up whatever the order in which the resets are released.
 
 rst_adcN_n alone while running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,9 +361,12 @@ as given above.
    * - lane N ``smp_valid``, ``ted_valid``
      - 0, because advances are ignored and the lane does not tick
      - 1 after each tick
-   * - lane N ``smp_data``, ``smp_count``, ``smp_frame``, ``ted_error``
+   * - lane N ``smp_data``, ``smp_count``, ``ted_error``
      - hold the last block
      - the first ticks bring out the blocks that were left in the lane's pipeline
+   * - lane N ``smp_frame``
+     - 0
+     - 0 for the blocks that were left in the pipeline, then the flags of the words kept
    * - other lanes' ports
      - unchanged, advanced as in acquisition
      - unchanged
@@ -393,9 +401,12 @@ as given above.
 Lane N drops every word in its FIFO and every word captured from edge 1 of
 the reset on, because both FIFO pointers return to 0. The word captured on
 edge 5 after the release is the first one kept. The blocks already inside
-the lane's interpolator and detector are not cleared. They stay in its
-registers and leave on ``smp_*`` in the lane's first ticks after the release,
-where the acquisition reads them like any other block, frame flags included.
+the lane's interpolator and detector stay in its registers, but the ADC
+side's reset, as the core side sees it, clears every frame flag among them
+and ``smp_frame``. They leave on ``smp_*`` in the lane's first ticks after
+the release with ``smp_frame`` at 0, so the acquisition counts them as
+blocks without a marker, and the first marker that it can pair is one of a
+word kept after the release.
 
 The loop sees the reset one cycle after the lane pins. If it was tracking,
 the lock-step scheduler stops, because lane N has no credit, and the loop
@@ -427,7 +438,7 @@ lane's credit count.
      - after the release, until leaving idle
    * - lane N ``lane_status``
      - bit 1 is 1, bit 0 is 0
-     - unchanged, so bit 1 stays 1
+     - bit 1 returns to 0 as in operation, bit 0 stays 0
    * - lane N ``lane_blocks``
      - 0
      - 0
@@ -442,7 +453,7 @@ lane's credit count.
      - unaffected
    * - STATUS
      - bit 12+N is 1; power state 2
-     - bit 12+N stays 1; power state 2
+     - bit 12+N returns to 0; power state 2
    * - EVENTS
      - bit 12 set once
      - held until software clears it
@@ -451,12 +462,12 @@ lane's credit count.
      - unchanged
 
 When the capture side leaves reset, its ADC gate closes again and no word is
-written. The lane's core gate closes in the same cycle in which its status
-register would return to 0, so ``lane_status[1]`` keeps 1, STATUS keeps
-showing lane N in reset, and the top's loop gate stays open until leaving
-idle opens the lanes' core gates. Then the status returns to 0 and the block
-leaves idle as usual. No acquisition starts in idle, so ACQUISITIONS does not
-count the reset.
+written. The lane's core gate stays open while ``lane_status[1]`` is 1, so
+the status register takes the end of the reset one clk_core cycle after the
+synchronized reset falls, as in operation, and the gate closes in the next
+cycle. The top's loop gate, which opens on that bit, closes two cycles after
+it falls, and the block is fully idle again. No acquisition starts in idle,
+so ACQUISITIONS does not count the reset.
 
 What the testbench checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
