@@ -472,17 +472,39 @@ so ACQUISITIONS does not count the reset.
 What the testbench checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The runs of ``tb/agung_tcr_tb.sv`` check these resets from the top's ports:
+The runs of ``tb/agung_tcr_tb.sv`` check these resets from the top's ports.
+Sign-off allows twelve runs, so ``reset_core_late`` and ``reset_core_wrap``
+are played after ``reset_core`` in one run, and ``reset_stale`` after
+``reset_adc0``. The bench sees only ports, which the RTL and both levels'
+netlists have alike, so sign-off's gate simulations make every check below
+too.
 
 * ``reset_core``: from six cycles after the assertion ``cfg_ready``,
   ``sts_valid`` and ``eq_valid`` are 0, and no configuration word is taken
   from two cycles after it. No output word may appear from three cycles
   after the assertion until the new stream starts. A read that waits from
   inside the reset must be taken within eight cycles of the release. Twenty
-  cycles later the writable registers and ID read their reset values, STATUS
-  bits 3:1 and SLIP01 and SLIP23 read 0, ACQUISITIONS reads 0 or 1, and
-  every EVENTS bit but bit 12 reads 0. The stream after the release is
-  checked word for word.
+  cycles later SLIP01 and SLIP23 read 0, STATUS bits 3:1 read 0,
+  ACQUISITIONS reads 0 or 1, the writable registers and ID read their reset
+  values, and every EVENTS bit reads 0. Bit 12 is left out when an ADC reset
+  is asserted at the release or ended less than 40 cycles before it. The
+  stream after the release is checked word for word.
+* ``reset_core_late``: the ``reset_core`` case with the release 24 cycles
+  later, where every lane's write pointer stands 12 words past a multiple of
+  16. The checks are those of ``reset_core``, so EVENTS bits 3:0 and 7:4
+  must read 0 after the release and in the new stream.
+* ``reset_core_wrap``: 18 core resets of 22 to 54 cycles, one ADC frame
+  apart. When they come, the write pointer stands at each of the 16 places of
+  its wrap in turn, counted from the first word written after the last
+  restart. Sixteen releases are placed so that the marker of the earliest
+  lane (lane 1) is on the first word written after the release (the word of
+  edge 2), and two so that it is on the word of edge 1, which must not be
+  written. In every case one word more or less changes the pairing, so the
+  first word of each new stream shows which word the lanes delivered first.
+  The release read is EVENTS, taken on edge 6, and it must read 0. STATUS is
+  read right behind it and must show loop state 0 or 1, power state 0, no
+  lane in reset and bits 31:16 at 0. The reset values, and each new
+  stream word for word, are checked as in ``reset_core``.
 * ``reset_adc0`` to ``reset_adc3``: STATUS read 20 cycles after the
   assertion must show the lane's bit 12+N and bits 11:8 and nothing else. A
   STATUS read made just before the reset must be answered with the value it
@@ -492,13 +514,29 @@ The runs of ``tb/agung_tcr_tb.sv`` check these resets from the top's ports:
   bits and every underflow and delay-line bit must be 0, ACQUISITIONS must
   have counted the acquisition, and SKEW, DEPTH and SLIP must fit the new
   alignment.
+* ``reset_stale``: lane 0's ADC is reset for eight words, four words after
+  its marker word, while the loop tracks. The lane holds about nine blocks
+  between its FIFO and ``smp_frame``, so the marker block is still inside
+  when the reset arrives. The other lanes' markers of that frame come after
+  the release and within 1,024 samples of it, so a marker counted in the
+  lane's first ticks would pair with them. The new stream must be the one
+  that pairs the next frame, and SKEW must match that pairing.
 * ``idle`` and ``capture``: lane 1's and lane 0's ADC resets in idle. Forty
-  cycles after the release STATUS must show the lane in reset, power state 2
+  cycles after the release STATUS must show no lane in reset, power state 2
   and every ADC gate bit at 0. ``capture`` also runs an ADC reset whose first
   kept word carries the marker that the next acquisition pairs.
 * ``config`` with ``+variant=test_mode``: STATUS, the FIFO's sticky bits and
   their clearing around ADC resets and a core reset, with ``clk_test`` at
   every root.
+
+Two checks of the RTL alone look inside the design, which sign-off's bench
+must not do:
+
+* ``tests/idle_gate``: lane 1's ADC reset in idle must set ``lane_status[1]``
+  at the lane pin within 16 cycles and open the top's loop gate. After the
+  release the bit must fall within 16 cycles and stay 0, the loop gate's
+  enable must be 0 from the first edge after the fall, and the loop clock
+  must take no edge from the second edge after the fall on.
 * ``tests/xcheck``: no control output is unknown after reset, also with the
   ADC resets pulsed before clk_core starts.
 
@@ -506,19 +544,15 @@ The bench does not check these:
 
 * the lane ports themselves, which it sees only through STATUS, EVENTS and
   the stream, and the exact cycles given above, for which it allows windows
-  of a few cycles, and of 200 cycles after an ADC reset;
+  of a few cycles, and of 200 cycles after an ADC reset. The loop gate and
+  the lane's status pin are checked by ``tests/idle_gate`` on the RTL only,
+  not on a netlist;
 * the value of ``eq_data`` during and after a core reset;
-* the FIFO overflow after a core reset alone. The ``reset_core`` case
-  releases the reset where no lane's write pointer stands more than eight
-  words past a multiple of 16, and the bench expects EVENTS bits 3:0 to read
-  0 after it;
 * an ADC reset that starts during acquisition, which ACQUISITIONS must not
   count (after power-up the bench accepts 0 or 1), a core reset during idle,
   and any reset during a power transition;
-* an ADC reset whose blocks left in the lane's pipeline carry a frame flag
-  that changes the pairing. The case generator places each reset where the
-  pairing comes out the same whichever nearby marker the acquisition sees;
-* the top's loop gate staying open after an ADC reset in idle.
+* the order of the resets at power-up. Every case releases ``rst_core_n``
+  before the ADC resets.
 
 Power states
 ------------

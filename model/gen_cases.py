@@ -37,6 +37,7 @@ KIND_ADC_RESET = 8
 KIND_ADC_RELEASE = 9
 KIND_ADC_HOLD = 10
 
+ADDRESS_EVENTS = 0x03
 ADDRESS_NOM_RATIO = 0x05
 ADDRESS_RATE_SLOPE = 0x06
 ADDRESS_LOOP_GAIN = 0x07
@@ -69,6 +70,28 @@ POWER_ON_START = block_at_cycle(cycle_at_word(POWER_ON_RELEASE_WORD + 1))
 # clk_adc cycles later: two synchronizer stages and the two cycles that the reset is held.
 FIRST_KEPT_WORD = 4
 
+# The bench moves rst_core_n on falling clk_core edges and clk_adc rises half a period
+# into each word. A core release placed by edge keeps this far from every clk_adc edge.
+ADC_EDGE_PS = ADC_PERIOD_PS // 2
+EDGE_MARGIN_PS = 200
+POINTER_WRAP = 16
+
+
+def first_edge_after(cycle):
+    """Word whose clk_adc edge is the first to sample a pin moved at this core cycle."""
+    return (cycle * CORE_PERIOD_PS - ADC_EDGE_PS) // ADC_PERIOD_PS + 1
+
+
+def cycle_before_edge(word):
+    """A core cycle whose pin change the edge of this word samples first, away from both edges."""
+    low = (word - 1) * ADC_PERIOD_PS + ADC_EDGE_PS + EDGE_MARGIN_PS
+    high = word * ADC_PERIOD_PS + ADC_EDGE_PS - EDGE_MARGIN_PS
+    cycle = (low + high) // (2 * CORE_PERIOD_PS)
+    if not low <= cycle * CORE_PERIOD_PS <= high:
+        cycle = -(-low // CORE_PERIOD_PS)
+    assert first_edge_after(cycle) == word
+    return cycle
+
 
 @dataclass
 class Acquisition:
@@ -94,6 +117,7 @@ class Case:
     stimulus: dict
     window: bool = False
     held_window_rule: bool = True
+    min_words: int = 200
     events: list = field(default_factory=list)
     acquisitions: list = field(default_factory=list)
     writes: list = field(default_factory=list)
@@ -179,20 +203,64 @@ class Case:
             raise ValueError("%s: first acquisition is ambiguous; move the frame offset" % self.name)
         self.start_acquisition(start, start + block_at_cycle(60))
 
-    def core_reset(self, nominal, length=20):
-        def window(cycle):
+    def core_reset(self, nominal, length=20, late=0):
+        """Core reset placed as one of the given length would be, and released late cycles after that."""
+        def window(cycle, length=length):
             release = block_at_cycle(cycle + length)
             return release, release + block_at_cycle(60), {}
         cycle = self.place(nominal, window)
+        length += late
+        first, last, dropped = window(cycle, length)
+        if not self.robust(first, last, dropped):
+            raise ValueError("%s: the acquisition after the late release is ambiguous" % self.name)
         self.add(KIND_CORE_RESET, 0, cycle)
         self.add(KIND_QUIET, 0, cycle + 8)
         self.add(KIND_CORE_RELEASE, 0, cycle + length)
         self.cut(block_at_cycle(cycle))
         self.writes.append((cycle, None, None))
         self.config_write(cycle + length, ADDRESS_DRIFT_HOLD, PKG["DRIFT_HOLD_RESET"])
-        first, last, dropped = window(cycle)
         self.start_acquisition(first, last)
         return cycle
+
+    def core_reset_sweep(self, nominal, boundaries):
+        """Core resets a frame apart, each released on the earliest lane's marker.
+
+        With boundary 0 the marker word is the first one written after the release.
+        With boundary 1 it is the word on the first clk_adc edge that samples the pin
+        high, which is not written, so the acquisition pairs the next frame and the
+        next reset comes a frame later. Either way one word more or less written
+        changes the pairing. The assertions find the write pointer at each place of
+        its wrap, counted from the first word written after the last restart.
+        """
+        delays = [self.stim.arrival_delay(lane) for lane in range(4)]
+        lane = delays.index(min(delays))
+        if delays.count(min(delays)) > 1:
+            raise ValueError("%s: no single earliest lane" % self.name)
+        marks = [b // 2 for b in self.markers[lane] if b // 2 >= word_at_cycle(nominal)]
+        restart = POWER_ON_RELEASE_WORD + FIRST_KEPT_WORD
+        frame = 0
+        for number, boundary in enumerate(boundaries):
+            release_edge = marks[frame] - 1 + boundary
+            frame += 1 + boundary
+            position = number % POINTER_WRAP
+            assert_edge = next(edge for edge in range(release_edge - 10, release_edge - 10 - POINTER_WRAP, -1)
+                               if (edge - restart) % POINTER_WRAP == position)
+            assertion = cycle_before_edge(assert_edge)
+            release = cycle_before_edge(release_edge)
+            first = 2 * (release_edge + 1)
+
+            # one word more or less after the release changes the pairing
+            spec = tcr_model.acquire(self.markers, first)
+            nearby = tcr_model.acquire(self.markers, first + (-2 if boundary else 2))
+            if spec is None or (nearby is not None and nearby[1:] == spec[1:]):
+                raise ValueError("%s: release %d does not depend on its first word" % (self.name, number))
+
+            self.add(KIND_CORE_RESET, ADDRESS_EVENTS, assertion)
+            self.add(KIND_QUIET, 0, assertion + 8)
+            self.add(KIND_CORE_RELEASE, 0, release)
+            self.cut(block_at_cycle(assertion))
+            self.start_acquisition(first, first)
+            restart = release_edge + 1
 
     def adc_reset(self, lane, nominal_cycle, words=ADC_RESET_WORDS):
         def window(cycle):
@@ -246,6 +314,35 @@ class Case:
         self.add(KIND_QUIET, 0, cycle_at_word(word) + 60)
         self.cut(2 * word)
         self.start_acquisition(first, first, dropped)
+        return word
+
+    def adc_reset_stale(self, lane, nominal_cycle, lead, words):
+        """ADC reset of one lane asserted lead words after that lane's marker word.
+
+        The lane holds about nine blocks between its FIFO and smp_frame, so with a
+        lead of a few words the marker block is still inside when the reset reaches the
+        core side, and it leaves after the release with its flag cleared. Counted as a
+        marker there, it would pair with the other lanes' markers of the same frame,
+        which all come after the release.
+        """
+        marker = min(b // 2 for b in self.markers[lane] if b // 2 >= word_at_cycle(nominal_cycle))
+        word = marker + lead
+        release = word + words
+        dropped = {lane: (2 * (marker - 2), 2 * release)}
+        first, last = 2 * word, 2 * release + block_at_cycle(30)
+        if not self.robust(first, last, dropped):
+            raise ValueError("%s: the acquisition after the stale marker is ambiguous" % self.name)
+        stale = self.visible_markers(dropped)
+        stale[lane] = sorted(stale[lane] + [2 * (release + FIRST_KEPT_WORD)])
+        found = tcr_model.acquire(self.visible_markers(dropped), first)
+        if tcr_model.acquire(stale, 2 * release)[1:] == found[1:]:
+            raise ValueError("%s: a stale marker of lane %d would not change the pairing" % (self.name, lane))
+
+        self.add(KIND_ADC_RESET, lane, word)
+        self.add(KIND_ADC_RELEASE, lane, release)
+        self.add(KIND_QUIET, 0, cycle_at_word(word) + 200)
+        self.cut(first)
+        self.start_acquisition(first, last, dropped)
         return word
 
     def idle(self, nominal_enter, nominal_leave, reset_lane=None):
@@ -304,7 +401,7 @@ def build_segments(case):
                                         min(cut + OVERRUN_BLOCKS, data_end), trace=True,
                                         held_window_rule=case.held_window_rule)
         before_cut = sum(1 for b in segment.word_blocks if b < cut - OVERRUN_BLOCKS)
-        if before_cut < 200:
+        if before_cut < case.min_words:
             raise ValueError("%s: segment from block %d gives only %d words before its cut" % (case.name, m0, before_cut))
         segment.cut = cut
         segments.append(segment)
@@ -422,6 +519,30 @@ def reset_core():
     return case
 
 
+def reset_core_late():
+    # the reset_core case with the release moved 24 cycles on, where the write
+    # pointer stands 12 words past a multiple of 16
+    skew = (1, 0, 2, 5)
+    case = Case("reset_core_late", 8000, dict(BASE, seed=13, skew_words=skew, frame_offset_words=frame_offset(skew),
+                                              ppm=10.0, start_error=0.45, drift=(0.03, 0.0, -0.06, 0.02),
+                                              carrier_phase=-1.1, carrier_offset_hz=80e3))
+    case.power_on()
+    case.core_reset(3000, late=24)
+    return case
+
+
+def reset_core_wrap():
+    # Eighteen core resets a frame apart: sixteen on the marker word, with the write
+    # pointer at each place of its wrap, then two with the marker on the edge before.
+    skew = (3, 0, 4, 6)
+    case = Case("reset_core_wrap", 10800, dict(BASE, seed=15, skew_words=skew, frame_offset_words=frame_offset(skew),
+                                              ppm=-5.0, start_error=0.35, drift=(0.02, -0.03, 0.0, 0.04),
+                                              carrier_phase=0.2, carrier_offset_hz=50e3), min_words=100)
+    case.power_on()
+    case.core_reset_sweep(900, [0] * POINTER_WRAP + [1, 1])
+    return case
+
+
 def reset_adc(lane):
     case = Case("reset_adc%d" % lane, 8000,
                 dict(BASE, seed=20 + lane, skew_words=LIMIT_SKEW, frame_offset_words=frame_offset(LIMIT_SKEW),
@@ -429,6 +550,19 @@ def reset_adc(lane):
                      carrier_phase=0.4 + lane, carrier_offset_hz=100e3))
     case.power_on()
     case.adc_reset(lane, 3000)
+    return case
+
+
+def reset_stale():
+    # Lane 0 is reset four words after its marker, in the middle of the three to six
+    # words that leave the marker block inside the lane when the reset arrives. The
+    # other lanes' markers of that frame follow the release within the skew limit.
+    skew_words = (0, 22, 30, 40)
+    case = Case("reset_stale", 6000, dict(BASE, seed=25, skew_words=skew_words,
+                                          frame_offset_words=frame_offset(skew_words), ppm=12.0, start_error=-0.45,
+                                          drift=(0.03, 0.0, -0.04, 0.05), carrier_phase=1.1, carrier_offset_hz=70e3))
+    case.power_on()
+    case.adc_reset_stale(0, 2000, 4, 8)
     return case
 
 
@@ -535,10 +669,13 @@ RUNS = {
     "workload": workload,
     "idle": idle,
     "reset_core": reset_core,
+    "reset_core_late": reset_core_late,
+    "reset_core_wrap": reset_core_wrap,
     "reset_adc0": lambda: reset_adc(0),
     "reset_adc1": lambda: reset_adc(1),
     "reset_adc2": lambda: reset_adc(2),
     "reset_adc3": lambda: reset_adc(3),
+    "reset_stale": reset_stale,
     "skew": skew,
     "drift": drift,
     "phase": phase,

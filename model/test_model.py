@@ -390,6 +390,23 @@ def capture_case_stalls_on_a_marker():
 
 
 @test
+def core_resets_cover_the_pointer_wrap():
+    case = gen_cases.RUNS["reset_core_wrap"]()
+    resets = sorted((e.time, e.kind) for e in case.events if e.kind in (gen_cases.KIND_CORE_RESET, gen_cases.KIND_CORE_RELEASE))
+    pairs = list(zip(resets[2::2], resets[3::2]))
+    assert all(a[1] == gen_cases.KIND_CORE_RESET and r[1] == gen_cases.KIND_CORE_RELEASE for a, r in pairs)
+    restart = gen_cases.POWER_ON_RELEASE_WORD + gen_cases.FIRST_KEPT_WORD
+    at_reset, at_release = set(), set()
+    for (assertion, _), (release, _) in pairs:
+        assert release - assertion >= 16, "core reset of %d cycles at %d" % (release - assertion, assertion)
+        at_reset.add((gen_cases.first_edge_after(assertion) - restart) % gen_cases.POINTER_WRAP)
+        release_edge = gen_cases.first_edge_after(release)
+        at_release.add((release_edge - gen_cases.POWER_ON_RELEASE_WORD - gen_cases.FIRST_KEPT_WORD) % gen_cases.POINTER_WRAP)
+        restart = release_edge + 1
+    assert len(at_reset) == gen_cases.POINTER_WRAP and len(at_release) == gen_cases.POINTER_WRAP
+
+
+@test
 def cases_regenerate_identically():
     missing = []
     with tempfile.TemporaryDirectory() as folder:

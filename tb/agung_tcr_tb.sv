@@ -30,6 +30,7 @@ module agung_tcr_tb;
   localparam int ADC_PRE_HOLD = 45;
   localparam int SLIP_LIMIT = 8;
   localparam int POWER_POLL_MAX = 60;
+  localparam int ADC_RELEASE_SETTLE = 40;
 
   // clk_test runs in every run, and only the test-mode run selects it
   localparam int TEST_PERIOD_PS = 10000;
@@ -233,6 +234,8 @@ module agung_tcr_tb;
   int                reset_release_cycle;
   bit                in_reset;
   bit                release_pending;
+  logic [7:0]        release_read_address;
+  int                adc_release_cycle;
 
   // register model
   bit                model_run;
@@ -583,6 +586,7 @@ module agung_tcr_tb;
     adc_event_count = 0;
     core_event_count = 2;
     core_event_kind[0] = 1;
+    core_event_arg[0] = 0;
     core_event_time[0] = TM_CORE_RESET;
     core_event_kind[1] = 2;
     core_event_time[1] = TM_CORE_RELEASE;
@@ -860,6 +864,7 @@ module agung_tcr_tb;
       1: begin
         rst_core_n = 1'b0;
         core_reset_asserted();
+        release_read_address = 8'(core_event_arg[index]);
       end
       2: begin
         rst_core_n = 1'b1;
@@ -868,6 +873,7 @@ module agung_tcr_tb;
           release_pending = 1;
           reset_release_cycle = cycle;
           disrupted = 1;
+          core_released();
         end
       end
       3: event_write(8'(core_event_arg[index]), core_event_data[index]);
@@ -880,6 +886,27 @@ module agung_tcr_tb;
       end
       default: ;
     endcase
+  endfunction
+
+  // With every ADC side out of reset, EVENTS reads 0 after a core reset, bit 12 too. A
+  // release read of EVENTS is judged by that, and STATUS is read right behind it.
+  function automatic void core_released();
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit adc_settled;
+    adc_settled = rst_adc_n == 4'hF && cycle - adc_release_cycle > ADC_RELEASE_SETTLE;
+    if (adc_settled) begin
+      hardware_clean = 1;
+      lost_frame_since_clear = 0;
+    end
+    if (current_active && current_is_release_read && release_read_address == A_EVENTS) begin
+      events_expectation(value, mask);
+      current.check = CK_EVENTS;
+      current.value = value;
+      current.mask = mask;
+      if (adc_settled)
+        probe_read(A_STATUS, CK_PLAIN, 32'h0, 32'hFFFF_F00E);
+    end
   endfunction
 
   function automatic void core_reset_asserted();
@@ -1262,13 +1289,14 @@ module agung_tcr_tb;
 
     // reset values, once the release read is answered
     if (!in_reset && !release_pending && reset_release_cycle >= 0 && cycle == reset_release_cycle + 20) begin
+      // SLIP first, because a quick acquisition can reach m0 within the probe
       if (quiet(60)) begin
-        probe_model_registers();
-        probe_events_read();
-        probe_read(A_STATUS, CK_PLAIN, 32'h0, 32'h0000_000E);
-        probe_read(A_ACQUISITIONS, CK_ACQ_AFTER_RESET);
         probe_read(A_SLIP01, CK_PLAIN, 32'h0, 32'hFFFF_FFFF);
         probe_read(A_SLIP23, CK_PLAIN, 32'h0, 32'hFFFF_FFFF);
+        probe_read(A_STATUS, CK_PLAIN, 32'h0, 32'h0000_000E);
+        probe_read(A_ACQUISITIONS, CK_ACQ_AFTER_RESET);
+        probe_model_registers();
+        probe_events_read();
       end else begin
         note("reset values not read, a case event is near");
       end
@@ -1513,9 +1541,10 @@ module agung_tcr_tb;
       reset_release_cycle = cycle;
     end
 
-    // the ID read waits at the port from inside the reset until it is taken
+    // The release read waits at the port from inside the reset until it is taken. It
+    // reads ID unless the case's reset event names another register.
     if (!current_active && (in_reset || release_pending) && cycle - reset_assert_cycle >= RESET_SETTLE) begin
-      current = make_item(OP_READ, A_ID, 32'h0);
+      current = make_item(OP_READ, release_read_address, 32'h0);
       current_active = 1;
       current_is_release_read = 1;
       current_word = 0;
@@ -1665,6 +1694,7 @@ module agung_tcr_tb;
           end
         end else begin
           rst_adc_n[adc_event_lane[adc_event_next]] = 1'b1;
+          adc_release_cycle = cycle;
           if (index > 0 && !in_reset)
             probe_read(A_ID);
           if (index > 0 && !model_run && !run_intent && idle_probe_at >= 0 && cycle > idle_probe_at) begin
@@ -1751,6 +1781,8 @@ module agung_tcr_tb;
     release_pending = 0;
     reset_assert_cycle = 0;
     reset_release_cycle = -1;
+    release_read_address = A_ID;
+    adc_release_cycle = -100000;
     core_event_next = 0;
     adc_event_next = 0;
     event_queue.delete();
