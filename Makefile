@@ -6,6 +6,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD := build
+
+# Where the project's scripts write their tables, and the suffix of the sign-off
+# configurations that they read: release 1.0's by default, 1.1's under eco-scripts.
+RUNS_DIR ?= runs
+SIGNOFF_CONFIG_SUFFIX ?=
 THREADS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -113,7 +118,7 @@ early-top: $(BUILD)/agung_tcr/synth.v
 	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr.toml --early $<
 
 # Every step's failure fails the run. Sign-off's verdicts OPEN and PARTIAL exit 0.
-ci: function cells lane-place equiv-lane early-lane early-top \
+ci: function function-eco cells lane-place equiv-lane early-lane early-top \
     check-floorplan-lane check-floorplan-bad
 
 # Whole rebuild and sign-off of both levels: the lane to GDS and its views, the top
@@ -130,6 +135,8 @@ signoff:
 	@status=0; \
 	$(MAKE) -k signoff-top || status=1; \
 	$(MAKE) -k -j 1 measure scan-sim-lane scan-sim-top handoff hold-record || status=1; \
+	$(MAKE) -k signoff-eco-top || status=1; \
+	$(MAKE) -k eco-scripts || status=1; \
 	exit $$status
 
 signoff-lane: lane-back
@@ -140,7 +147,7 @@ signoff-top: top-back signoff-lane
 
 # The release bars on the build that make signoff left, each level into a folder of
 # its own, so that the top's levels check still reads the lane's whole run.
-release: release-lane release-top
+release: release-lane release-top release-eco
 
 release-lane:
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/tcr_lane signoff/tcr_lane.toml

@@ -9,12 +9,13 @@ ECO_TOP := $(ECO_BUILD)/agung_tcr
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 # sources of the copy: what the patches may touch
-ECO_COPIED := $(TOP_RTL) $(LANE_RTL) $(RTL_INCLUDES) $(wildcard rtl/sim/*.sv) $(wildcard tb/*.sv) design.json designs/tcr_lane.json \
-  tests/run_bench.sh
+ECO_COPIED := $(sort $(TOP_RTL) $(LANE_RTL) $(RTL_INCLUDES) $(wildcard rtl/sim/*.sv) $(wildcard tb/*.sv) design.json designs/tcr_lane.json \
+  tests/run_bench.sh $(wildcard tests/sim/*.sv))
 ECO_LANE_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(LANE_RTL))
 
 # The copy's design files name the copied sources, so that sign-off and the bench
-# read the patched RTL and testbench from there.
+# read the patched RTL and testbench from there. The checksums of the copy stand in
+# 'applied', so that what follows is redone when the copy's content changes.
 $(ECO_SOURCE)/applied: $(call content,$(ECO_PATCHES) $(ECO_COPIED) flow/eco/design_copy.py flow/eco.mk)
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
@@ -25,7 +26,7 @@ $(ECO_SOURCE)/applied: $(call content,$(ECO_PATCHES) $(ECO_COPIED) flow/eco/desi
 	    || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	$(PYTHON) flow/eco/design_copy.py --source $(ECO_SOURCE) design.json designs/tcr_lane.json
-	@touch $@
+	@cd $(ECO_SOURCE) && find . -type f ! -name applied | LC_ALL=C sort | xargs sha1sum > applied
 
 # Synthesis of the patched lane with the settings of release 1.0, in a make of its
 # own whose build folder is the ECO's
@@ -124,3 +125,35 @@ signoff-eco-top: eco-top signoff-eco-lane
 release-eco:
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/tcr_lane_eco signoff/tcr_lane_eco.toml
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/agung_tcr_eco signoff/agung_tcr_eco.toml
+
+# The project's scripts on the databases of release 1.1, in a make of their own that
+# reads both levels from the ECO's folders and writes its tables to runs/1.1. The
+# hold record's figures before repair come from the 1.0 stages, where the ECO started.
+# The ECO's databases are taken as built (-o), since their stages are this file's.
+ECO_RUNS := runs/1.1
+ECO_SCRIPT_VARS := LANE_BUILD=$(ECO_LANE) TOP_BUILD=$(ECO_TOP) RUNS_DIR=$(ECO_RUNS) SIGNOFF_CONFIG_SUFFIX=_eco \
+  MEASURE_BUILD=$(ECO_BUILD)/measure SCAN_SIM_DIR=$(ECO_BUILD)/scansim HOLD_RECORD_BUILD=$(ECO_BUILD)/hold_record \
+  HANDOFF=$(ECO_BUILD)/handoff MEASURE_LANE_SIGNOFF=$(BUILD)/signoff/tcr_lane_eco \
+  MEASURE_TOP_SIGNOFF=$(BUILD)/signoff/agung_tcr_eco MEASURE_LANE_PLACED_DEF=$(LANE_BUILD)/9_detail_place.def \
+  HOLD_LANE_CTS_DB=$(LANE_BUILD)/10_cts.odb HOLD_LANE_REPAIR_DEF=$(LANE_BUILD)/11_cts_repair.def \
+  HOLD_TOP_CTS_DB=$(TOP_BUILD)/11_cts.odb HOLD_TOP_REPAIR_DEF=$(TOP_BUILD)/12_cts_repair.def
+ECO_AS_BUILT := $(addprefix -o ,$(ECO_LANE)/14_final.odb $(ECO_LANE)/final.gds $(ECO_TOP)/16_fill.odb $(ECO_TOP)/final.gds)
+ECO_SCRIPTS ?= measure scan-sim-lane scan-sim-top handoff hold-record
+
+.PHONY: eco-scripts eco-bench function-eco
+
+eco-scripts:
+	@mkdir -p $(ECO_RUNS)
+	$(MAKE) --no-print-directory -k -j 1 $(ECO_SCRIPT_VARS) $(ECO_AS_BUILT) $(ECO_SCRIPTS)
+
+# The bench's runs and the RTL check of the idle gates on the patched copy, with the
+# project's case files
+eco-bench: $(ECO_SOURCE)/applied
+	BENCH_BUILD_DIR=$(abspath $(ECO_BUILD)/bench) CASE_ROOT=$(abspath tests/cases) $(ECO_SOURCE)/tests/run_bench.sh
+	IDLE_GATE_BUILD_DIR=$(abspath $(ECO_BUILD)/idle_gate) $(ECO_SOURCE)/tests/idle_gate/run.sh
+
+# CI's checks of the 1.1 configurations: the lock, the design files and the bench on
+# the patched copy, and the idle gates
+function-eco: $(ECO_SOURCE)/applied eco-bench
+	$(SIGNOFF) run -j $(THREADS) signoff/tcr_lane_eco.toml --only lock,design,bench --out $(BUILD)/signoff/function_tcr_lane_eco
+	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr_eco.toml --only lock,design,bench --out $(BUILD)/signoff/function_agung_tcr_eco

@@ -1,6 +1,6 @@
 # Hand-off views of both levels, each read back by the tool that would consume it
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift

@@ -58,11 +58,11 @@ hold-record:
 	  flow/measure/sessions.sh flat_hold $(HOLD_RECORD_BUILD)/flat_hold.csv || true
 	@worst=0; \
 	$(HOLD_RECORD_PY) levels --share lane=$(MEASURE_LANE_DEF) --share top=$(MEASURE_TOP_DEF) \
-	  $(hold_session_args) --share-out runs/hold-record-share.csv --slack-out runs/hold-record-slack.csv \
+	  $(hold_session_args) --share-out $(RUNS_DIR)/hold-record-share.csv --slack-out $(RUNS_DIR)/hold-record-slack.csv \
 	  || worst=$$?; \
 	status=0; \
 	$(HOLD_RECORD_PY) flat --top-def $(MEASURE_TOP_DEF) --lane-def $(MEASURE_LANE_DEF) \
-	  --sessions $(HOLD_RECORD_BUILD)/flat_hold.csv --out runs/hold-record-flat.csv || status=$$?; \
+	  --sessions $(HOLD_RECORD_BUILD)/flat_hold.csv --out $(RUNS_DIR)/hold-record-flat.csv || status=$$?; \
 	[ $$status -gt $$worst ] && worst=$$status; \
 	exit $$worst
 
@@ -86,7 +86,7 @@ hold-record-whatif:
 	@test -n "$(HOLD_RECORD_BUILD)" && mkdir -p $(HOLD_RECORD_BUILD)
 	@$(call hold_whatif,lane,$(HOLD_LANE_CTS_DB))
 	@$(call hold_whatif,top,$(HOLD_TOP_CTS_DB))
-	$(HOLD_RECORD_PY) whatif $(hold_whatif_args) --out runs/hold-record-whatif.csv
+	$(HOLD_RECORD_PY) whatif $(hold_whatif_args) --out $(RUNS_DIR)/hold-record-whatif.csv
 
 # Bad cases: a lane whose buffers are a fifth of its area and whose routed hold
 # fails in three classes, a session without its shift report, and a session
@@ -133,7 +133,7 @@ measure-power-lanes:
 	  for run in idle workload; do \
 	    name=tcr_lane_$${lane}_$$run; \
 	    rm -rf $(MEASURE_POWER)/$$name; \
-	    $(PYTHON) flow/measure/power.py config --include signoff/tcr_lane.toml --name $$name --run $$run \
+	    $(PYTHON) flow/measure/power.py config --include signoff/tcr_lane$(SIGNOFF_CONFIG_SUFFIX).toml --name $$name --run $$run \
 	      --instance dut.$$lane --out $(MEASURE_POWER)/$$name.toml || exit 2; \
 	  done; \
 	done

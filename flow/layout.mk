@@ -297,13 +297,13 @@ top-clean-back:
 	  $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 
 # ---------------------------------------------------------------------------
-# Measurements of the built levels, each written to runs/measure-*.csv
+# Measurements of the built levels, each written to $(RUNS_DIR)/measure-*.csv
 #
 # Every target fails when one of its inputs is missing. MEASURE_PARASITICS=placed
 # lets the timing sessions read a top without its own SPEF or tree, and marks
 # every row it writes.
 
-MEASURE_BUILD := build/measure
+MEASURE_BUILD ?= build/measure
 MEASURE_LANE_DEF ?= $(LANE_BUILD)/final.def
 MEASURE_LANE_PLACED_DEF ?= $(LANE_BUILD)/9_detail_place.def
 MEASURE_LANE_SPEF ?= $(LANE_BUILD)/final.spef
@@ -338,20 +338,20 @@ measure:
 	done; exit $$status
 
 measure-clocks:
-	MEASURE_MODES=func flow/measure/sessions.sh clocks runs/measure-clocks.csv
+	MEASURE_MODES=func flow/measure/sessions.sh clocks $(RUNS_DIR)/measure-clocks.csv
 
 flat-timing:
-	MEASURE_LEVELS=top MEASURE_MODES="func shift" flow/measure/sessions.sh flat_timing runs/measure-flat-timing.csv
+	MEASURE_LEVELS=top MEASURE_MODES="func shift" flow/measure/sessions.sh flat_timing $(RUNS_DIR)/measure-flat-timing.csv
 
 measure-hold:
 	$(PYTHON) flow/measure/hold.py --level lane=$(MEASURE_LANE_DEF) --level top=$(MEASURE_TOP_DEF) \
 	  $(addprefix --lef ,$(MEASURE_KIT_LEFS) $(MEASURE_LANE_LEF)) \
-	  --listing $(MEASURE_BUILD)/hold_buffers.txt --out runs/measure-hold.csv
+	  --listing $(MEASURE_BUILD)/hold_buffers.txt --out $(RUNS_DIR)/measure-hold.csv
 
 measure-vt:
 	$(PYTHON) flow/measure/cells.py --lane-def $(MEASURE_LANE_DEF) --lane-placed-def $(MEASURE_LANE_PLACED_DEF) \
 	  --top-def $(MEASURE_TOP_DEF) $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --partition-lef $(MEASURE_LANE_LEF) \
-	  --out runs/measure-vt.csv
+	  --out $(RUNS_DIR)/measure-vt.csv
 
 # Sign-off's IR check of each level, from the runs of 'make signoff' or any --out folder
 MEASURE_LANE_SIGNOFF ?= build/signoff/tcr_lane
@@ -359,7 +359,7 @@ MEASURE_TOP_SIGNOFF ?= build/signoff/agung_tcr
 
 measure-ir:
 	$(PYTHON) flow/measure/ir.py --level lane=$(MEASURE_LANE_SIGNOFF) --level top=$(MEASURE_TOP_SIGNOFF) \
-	  --out runs/measure-ir.csv
+	  --out $(RUNS_DIR)/measure-ir.csv
 
 # The power check of sign-off, run on the idle and the sustained workload of each
 # level with the window of each run taken from its case files.
@@ -372,7 +372,7 @@ measure-power:
 	@mkdir -p $(MEASURE_POWER)
 	@for level in $(MEASURE_POWER_LEVELS); do \
 	  for run in idle workload; do \
-	    $(PYTHON) flow/measure/power.py config --include signoff/$$level.toml --name $${level}_$$run \
+	    $(PYTHON) flow/measure/power.py config --include signoff/$$level$(SIGNOFF_CONFIG_SUFFIX).toml --name $${level}_$$run \
 	      --run $$run --out $(MEASURE_POWER)/$${level}_$$run.toml || exit 2; \
 	  done; \
 	done
@@ -382,7 +382,7 @@ measure-power:
 	$(PYTHON) flow/measure/power.py ratio \
 	  --level lane=$(MEASURE_POWER)/tcr_lane_idle/report.json,$(MEASURE_POWER)/tcr_lane_workload/report.json \
 	  --level top=$(MEASURE_POWER)/agung_tcr_idle/report.json,$(MEASURE_POWER)/agung_tcr_workload/report.json \
-	  --out runs/measure-power.csv
+	  --out $(RUNS_DIR)/measure-power.csv
 
 # Bad cases: each measurement must fail on its own case as the list expects, and
 # a missing input must fail too.
