@@ -4,9 +4,13 @@ Design review
 The first plan was reviewed against the requirements alone. Each case below
 was worked through the plan step by step, and each budget was recomputed,
 before the plan was fixed. A second review of the refined plan added R14 to
-R17. The last column names the test or run that covers each case. The
-bench runs, ``tests/xcheck`` and ``tests/latency`` all pass on the RTL as it
-stands; the rows that rest on layout (timing, hold, IR) are not run yet.
+R17, and the reset rules were worked through again for release 1.1, which
+added R18 to R20. The last column names the test or run that covers each
+case. The bench runs, ``tests/xcheck`` and ``tests/latency`` pass on the RTL
+of release 1.0, and with the patches of ``eco/`` on that of release 1.1. The
+rows that rest on layout are covered by the whole sign-off of both levels in
+run signoff-001 (release 1.0) and by the ECO sign-off runs of release 1.1
+(``runs/eco-001-lane-resets.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +71,8 @@ stands; the rows that rest on layout (timing, hold, IR) are not run yet.
        the overheads) and to the slot positions (a multiply and subtracts).
      - minor
      - Two cycles each. The loop counts 12 stages against the limit of 14.
-     - SS timing of ``tcr_lane`` after the first synthesis, and
+     - SS timing of ``tcr_lane`` after the first synthesis, sign-off setup
+       of the routed lane (+29.0 ps at SS, run signoff-001), and
        ``tests/latency``.
    * - R6
      - The CORDIC at three iterations a cycle needs about 1,180 ps at SS
@@ -76,7 +81,8 @@ stands; the rows that rest on layout (timing, hold, IR) are not run yet.
      - serious
      - Two iterations a cycle over six cycles, about 830 ps. The phase loop
        counts 13 stages against the limit of 16.
-     - SS timing of ``tcr_phase_est`` after the first synthesis, and
+     - SS timing of ``tcr_phase_est`` after the first synthesis, sign-off
+       setup of the routed top (+30.3 ps at SS, run signoff-001), and
        ``tests/latency``.
    * - R7
      - A reset of one ADC domain stopped the lock-step scheduler. No frame
@@ -112,7 +118,8 @@ stands; the rows that rest on layout (timing, hold, IR) are not run yet.
      - minor
      - The SRAM wrapper holds ``wen`` and ``ren`` low while ``scan_en`` is
        1.
-     - Scan shift simulation through every chain.
+     - Scan shift simulation through every chain of the routed levels (8 of
+       8 lane and 52 of 52 top checks, run signoff-001).
    * - R10
      - The hold-buffer split summed to 8%, which does not meet a limit of
        under 8%, and it booked SRAM and ADC-capture classes at levels that
@@ -120,7 +127,8 @@ stands; the rows that rest on layout (timing, hold, IR) are not run yet.
      - serious
      - Each level plans 7% over the classes it has and keeps 1% in reserve.
        The SRAM clock offset is set at FF.
-     - Hold-fix record at FF on the routed databases, and flat timing.
+     - Hold-fix record at SS, TT and FF on the routed databases, and flat
+       timing (worst hold +5.9 ps at FF in shift, run signoff-001).
    * - R11
      - The IR split of 2% for the top and 1% for the lane equalled the limit
        of under 3%. At 1.4 to 1.7 W/mm2 with one source point per bump, the
@@ -129,7 +137,7 @@ stands; the rows that rest on layout (timing, hold, IR) are not run yet.
      - 2.5% for the top and 0.4% for the lane, with source points on the M9
        straps under each bump.
      - Sign-off IR check at both levels on the sustained workload, with the
-       two results summed.
+       two results summed (VSS 2.19%, VDD 1.98%, run signoff-001).
    * - R12
      - A count by hand puts the top near 26,000 cells and a lane near 16,000
        to 19,000, against 20,000 and 22,000.
@@ -186,9 +194,10 @@ stands; the rows that rest on layout (timing, hold, IR) are not run yet.
        and the lane gate (216 ps). The remaining clock delay is matched in
        the lane's data path, at least 70 ps at SS, and counted in the
        ADC-capture hold class (Specification, ADC capture hold).
-     - Sign-off hold at SS and FF on the ADC inputs, the clk_adc insertion
-       measurement and the hold-fix record, once the clock trees are built.
-       Not run yet: the design is placed, not clock-tree synthesized.
+     - Sign-off hold at SS, TT and FF on the ADC inputs, the clk_adc
+       insertion measurement (292.3 ps at SS) and the hold-fix record, whose
+       ADC-capture class holds 1.08% of the lane's cell area (run
+       signoff-001).
    * - R17
      - Entering idle overflows the capture FIFOs and starts acquisition
        again, because the ADC side keeps writing while the sequencer drains
@@ -199,3 +208,40 @@ stands; the rows that rest on layout (timing, hold, IR) are not run yet.
        acknowledged that their gates are closed, then stops, drains and
        closes the core gates (Interface, Power states).
      - ``idle`` run.
+   * - R18
+     - A core reset alone, released while the ADC sides write, restarted
+       the FIFO's read side at slot 0 while the write pointer ran on. Released
+       with the pointer 12 words past a multiple of 16, the occupancy read 12
+       of 8, the lane reported an overflow in EVENTS bits 3:0 and the first
+       acquisition was held off.
+     - serious
+     - Release 1.1: each lane samples ``rst_core_n`` on its free clk_adc and
+       holds the write pointer at 0 while the pin is low, so both pointers
+       leave reset together (Interface, rst_core_n alone). ``rst_core_n``
+       must be low for at least 16 clk_core cycles.
+     - ``reset_core_late``, which fails on release 1.0, and
+       ``reset_core_wrap`` (release points across a whole wrap of the write
+       pointer, each with an EVENTS read in the first cycle after the
+       release).
+   * - R19
+     - After an ADC reset in idle the lane's ADC-reset status bit stayed 1,
+       because the core gate closed in the cycle in which the bit would have
+       fallen. The top's loop gate opens on that bit, so the loop branch ran
+       until idle ended.
+     - minor (idle power)
+     - Release 1.1: the lane's core gate stays open while the bit is 1
+       (Interface, rst_adcN_n alone in idle).
+     - The ``idle`` run's STATUS read after the release in idle, on the RTL
+       and both netlists, and ``tests/idle_gate`` (the lane's pin and the
+       loop gate's enable and clock, RTL).
+   * - R20
+     - A marker block still in a lane's pipeline when its ADC reset came left
+       it after the release with its frame flag. With the other lanes'
+       markers of the same frame after the release, the acquisition paired
+       the stale marker, and the stream came out misaligned.
+     - serious
+     - Release 1.1: the ADC side's reset, as the core side sees it, clears
+       every frame flag in the lane's pipeline and ``smp_frame`` (Interface,
+       rst_adcN_n alone while running).
+     - ``reset_stale`` (lane 0's ADC reset four words after its marker),
+       which fails on release 1.0.

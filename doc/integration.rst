@@ -133,9 +133,12 @@ Resets and their order
 ``rst_core_n`` resets the top and the core side of all four lanes, and each
 ``rst_adcN_n`` resets the capture side of lane N alone. Each is active low
 and may be asserted and released at any time, because it is synchronized
-inside in each domain that it resets. A reset must stay low for at least
-three cycles of its clock while that clock runs, which covers the two
-synchronizer stages and the asynchronous edge. A reset whose clock is stopped
+inside in each domain that it resets. An ADC reset must stay low for at
+least three clk_adcN cycles while that clock runs, which covers the two
+synchronizer stages and the asynchronous edge. ``rst_core_n`` must stay low
+for at least 16 clk_core cycles with the ADC clocks running, because it also
+restarts each lane's FIFO on clk_adcN, and the core side must still be in
+reset when the cleared write pointer comes back to it. A reset whose clock is stopped
 does nothing until the clock runs. The clock gates of a domain open while its
 reset is asserted, so a reset works in any power state. Inside the block one
 clk_core period bounds the route from each reset pin to its synchronizers.
@@ -147,17 +150,20 @@ At power-up:
 2. Release ``rst_core_n``. ``cfg_ready`` rises on the fifth clk_core edge,
    counting the one that first samples the pin high as the first, and a word
    offered from then on is taken.
-3. Release the four ``rst_adcN_n``, in any order, no earlier than
-   ``rst_core_n``.
+3. Release the four ``rst_adcN_n``, in any order and at any time, also
+   before ``rst_core_n``.
 4. Clear EVENTS once the block answers. Bit 12 is set by every ADC reset
    that is still asserted when the core reset ends.
 
-The order in step 3 matters because the ADC side writes its FIFO while the
-core side is still in reset. An ADC side released more than about eight
-words (17 ns) before the core side can leave its lane reporting a FIFO
-overflow at the core release, which sets EVENTS bits 3:0 and holds off the
-first acquisition for up to about 230 cycles. The interface page (Resets)
-gives the mechanism, which a core reset alone in operation shares.
+From release 1.1 the order of the releases is free. Each lane holds its
+FIFO's write pointer at 0 while ``rst_core_n`` is low, so a lane whose ADC
+side left reset first reports no overflow at the core release. Release 1.0
+needed the ADC resets released no earlier than ``rst_core_n``, and EVENTS
+cleared after power-up, because its ADC sides ran on while the core side was
+in reset (``eco/README.rst``). The testbench plays a core reset alone with
+the ADC sides writing, at every place of the write pointer, which is the same
+case for the FIFO. It does not play a power-up with the ADC resets released
+first.
 
 In operation an ADC reset alone is a loss of frame. The other lanes keep
 running, the configuration is kept, and the output stream restarts after a

@@ -17,6 +17,27 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_control/u_adc_core_reset/stage*"]
 reason = "the ECO adds the two flops of the core reset's clk_adc synchronizer to the tree's leaf of the ADC-enable synchronizer"
 
+# the ECO's own targets, as the ECO page states them
+[[goal]]
+figure = "cells_added"
+max = 24
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tcr_lane_func.sdc"]
