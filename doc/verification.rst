@@ -183,25 +183,23 @@ misses. Their survivors fall into these groups:
 Known weaknesses
 ----------------
 
-These were found by probes of the RTL bench and by reading the RTL. None is
-covered by a failing run, and the RTL stays frozen.
+Release 1.0 had three faults against the reset rules, found by probes of the
+RTL bench and by reading the RTL. Release 1.1 fixes them by the ECO of
+``eco/`` (design review R18 to R20), and each now has a run that fails on
+release 1.0 and passes on 1.1:
 
-* A core reset alone can raise a FIFO overflow event. The ADC side of a lane
-  keeps writing while ``rst_core_n`` is low, and the FIFO's read side starts
-  again at slot 0. If the write pointer is then more than 8 words past a
-  multiple of 16, the lane reports an overflow (EVENTS bits 3:0) and
-  acquisition waits about 32 cycles for each word over. The reset_core case
-  releases the reset with the pointer at 1, so it never shows this, and a
-  scratch copy of the case with the release 24 cycles later failed on the
-  EVENTS read. The interface page gives the mechanism, and the integration
-  page asks for ``rst_core_n`` to be released no later than the ADC resets at
-  power-up, and for EVENTS to be cleared afterwards.
-* After an ADC reset in idle, the lane's ADC-reset status bit stays set,
-  because it is written on the lane's gated core clock, whose gate closes in
-  the cycle the reset ends. The top's loop gate opens on that bit, so the loop
-  branch runs until idle ends. It costs idle power (the idle run includes
-  such a reset), and the measured ratio stays within its limit.
-* Blocks left in a lane's pipeline when its ADC reset is asserted come out
-  after the release, frame flags included, and acquisition counts them. The
-  case generator places resets where this cannot change the pairing, so the
-  behaviour is not verified.
+* A core reset alone could raise a FIFO overflow event, because the ADC side
+  kept writing while ``rst_core_n`` was low and the read side restarted at
+  slot 0. ``reset_core_late`` fails on 1.0 with EVENTS reading 0x0F after
+  the release, and ``reset_core_wrap`` covers release points across one
+  whole wrap of the write pointer.
+* After an ADC reset in idle, the lane's ADC-reset status bit stayed set and
+  kept the top's loop gate open until idle ended. The ``idle`` run's STATUS
+  read after the release and ``tests/idle_gate`` fail on 1.0.
+* Blocks left in a lane's pipeline when its ADC reset was asserted came out
+  after the release with their frame flags, and the acquisition could pair a
+  stale marker. ``reset_stale`` fails on 1.0 with a misaligned stream.
+
+The bench still does not play a power-up with the ADC resets released before
+``rst_core_n``, which 1.1 allows. A core reset alone with the ADC sides
+writing is the same case for the FIFO and is covered.

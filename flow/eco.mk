@@ -6,6 +6,10 @@ ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_LANE := $(ECO_BUILD)/tcr_lane
 ECO_TOP := $(ECO_BUILD)/agung_tcr
+
+# The make of eco-scripts (below) reads the ECO's folders as the levels' own, so the
+# rules that build them stay out of it.
+ifndef ECO_SCRIPTS_MAKE
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 # sources of the copy: what the patches may touch
@@ -126,12 +130,14 @@ release-eco:
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/tcr_lane_eco signoff/tcr_lane_eco.toml
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/agung_tcr_eco signoff/agung_tcr_eco.toml
 
+endif
+
 # The project's scripts on the databases of release 1.1, in a make of their own that
 # reads both levels from the ECO's folders and writes its tables to runs/1.1. The
 # hold record's figures before repair come from the 1.0 stages, where the ECO started.
 # The ECO's databases are taken as built (-o), since their stages are this file's.
 ECO_RUNS := runs/1.1
-ECO_SCRIPT_VARS := LANE_BUILD=$(ECO_LANE) TOP_BUILD=$(ECO_TOP) RUNS_DIR=$(ECO_RUNS) SIGNOFF_CONFIG_SUFFIX=_eco \
+ECO_SCRIPT_VARS := ECO_SCRIPTS_MAKE=1 LANE_BUILD=$(ECO_LANE) TOP_BUILD=$(ECO_TOP) RUNS_DIR=$(ECO_RUNS) SIGNOFF_CONFIG_SUFFIX=_eco \
   MEASURE_BUILD=$(ECO_BUILD)/measure SCAN_SIM_DIR=$(ECO_BUILD)/scansim HOLD_RECORD_BUILD=$(ECO_BUILD)/hold_record \
   HANDOFF=$(ECO_BUILD)/handoff MEASURE_LANE_SIGNOFF=$(BUILD)/signoff/tcr_lane_eco \
   MEASURE_TOP_SIGNOFF=$(BUILD)/signoff/agung_tcr_eco MEASURE_LANE_PLACED_DEF=$(LANE_BUILD)/9_detail_place.def \
@@ -157,3 +163,18 @@ eco-bench: $(ECO_SOURCE)/applied
 function-eco: $(ECO_SOURCE)/applied eco-bench
 	$(SIGNOFF) run -j $(THREADS) signoff/tcr_lane_eco.toml --only lock,design,bench --out $(BUILD)/signoff/function_tcr_lane_eco
 	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr_eco.toml --only lock,design,bench --out $(BUILD)/signoff/function_agung_tcr_eco
+
+# Pictures: the README's of the 1.1 top, and the ECO's cells on the lane for its
+# run record, coloured by fault
+.PHONY: picture eco-picture
+
+picture: $(ECO_TOP)/final.def $(ECO_LANE)/views/tcr_lane.lef
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,$(LANE_CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ECO_LANE)/views/tcr_lane.lef" \
+	  PICTURE_DEF=$(ECO_TOP)/final.def PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/picture.tcl
+
+eco-picture: $(ECO_LANE)/final.def $(ECO_LANE)/eco_cells.txt
+	$(PYTHON) flow/eco/picture.py --def $(ECO_LANE)/final.def --marks $(ECO_LANE)/eco_cells.txt \
+	  $(foreach flavour,$(LANE_CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  --out runs/eco-001-lane-cells.png

@@ -16,11 +16,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set taken {}
 set cell_list [open $build_dir/eco_cells.txt]
-foreach name [split [read $cell_list] "\n"] {
-  if {$name eq "" || [string match "#*" $name]} {
+foreach line [split [read $cell_list] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} {
     continue
   }
-  set box [[$block findInst $name] getBBox]
+  set box [[$block findInst [lindex $line 0]] getBBox]
   lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 close $cell_list
