@@ -57,7 +57,7 @@
       "+test=reset_adc1",
       "+test=reset_adc2",
       "+test=reset_adc3",
-      "+test=skew",
+      "+test=skew +then=reach",
       "+test=drift",
       "+test=phase +then=taps",
       "+test=config",

@@ -152,33 +152,93 @@ Mutant draws
 ------------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic. With the taps and capture cases the lane catches 28 of 30 and
-20 of 20 at the default draw, and 28 of 30 at seeds 1 and 2. The top catches
-29 of 30 at its default draw, but 25 of 30 at seeds 1 and 2, one below the
-bar of 26. Those two draws are not the sign-off's and are listed here as
-misses. Their survivors fall into these groups:
+control logic, and the bar is 26 and 14. With the taps and capture cases the
+lane catches 28 of 30 and 20 of 20 at the default draw, and 28 of 30 at seeds
+1 and 2. The top's figures below come from the runs with the reach case.
+Seeds 1 and 2 are not the sign-off's draw, and a draw below the bar is listed
+here as a miss.
+
+======= ============= ============= ===========================
+draw    all modules   control logic without the reach case
+======= ============= ============= ===========================
+default 29 of 30      20 of 20      29 of 30 and 20 of 20
+seed 1  26 of 30      17 of 20      25 of 30 and 17 of 20
+seed 2  25 of 30      19 of 20      25 of 30 and 19 of 20
+======= ============= ============= ===========================
+
+Seed 2 stays one below the bar. Every survivor left in the three draws is
+listed below with its reason.
+
+Delay-line overflow
+~~~~~~~~~~~~~~~~~~~
+
+The skew run plays the reach case after the skew case. Its acquisition pairs
+the lanes at the skew limit (dB of 102 for lane 0), so lane 0's delay line
+starts about 63 words deep. From then on lane 0's delay falls and lane 3's
+grows by 0.017 output samples a block each, and the drift trackers follow
+with KD = 127 and DRIFT_HOLD = 16. After 30,693 blocks lane 0 fills more than
+126 words ahead of the read index, with the lanes about 2,100 ADC samples
+apart. That is a loss of frame. The bench then expects the stream to stop
+and to start again with the next acquisition, checked word for word, EVENTS
+to read bit 8 and bit 12 and no other delay-line bit, and ACQUISITIONS to
+count one more. With the acquisition's delay-line overflow input held at 0,
+the loop stays in tracking with its reads blocked, and the second segment
+never starts.
+
+A drift tracker follows at most about 0.02 output samples a block, because
+its loop delay of 14 blocks bounds its gain and the detector's slope bounds
+its reach. Moving two lanes 1,000 output samples apart therefore takes some
+30,000 blocks, and the case runs 34,800 cycles. The skew run now takes about
+0.9 s instead of 0.3 s, and the twelve runs about 4.6 s instead of 4.0 s.
+
+The specification does not give the cycle in which a read is made. The model
+reads a word as soon as R + 2 <= C(l), and the design stands one read behind
+it most of the time, so its overflow can come from the first block in which
+the lanes fill 125 words apart, 186 blocks before the model's. The case
+marks that block with an event of kind 11, which names the lane in ``arg``.
+From that event on the stream may stop, and EVENTS must show the lane's
+overflow and a loss of frame. In the run the design stopped 171 words before
+the model's last word. Frames of 8,200 samples make the next acquisition pair
+the same markers wherever in that span it starts.
+
+Survivors
+~~~~~~~~~
 
 * Equivalent by construction: a Farrow ``t_q`` or ``mu_q`` reset value that
-  is multiplied by the other, which resets to 0; a ``partial_q`` reset value
-  that the shift by 9 drops; a forced LSB that cannot change a ``> 63``
-  compare; an SRAM write-data reload on the edge where the SRAM takes it.
-* Visible only at lane outputs that the top ignores: reset values seen only
-  in the first blocks after a core reset, which the top discards during
-  acquisition, and ``smp_valid`` and ``ted_valid``, which the top never reads.
-* Clock gates stuck open (the delay-line and symbol-path gates), which show
-  only as idle power. The bench does not measure power.
-* The lane's core reset stretch shortened by one or two cycles, which the
-  top covers by holding its advances at 0 for longer.
+  is multiplied by the other, which resets to 0 (seeds 1 and 2), a forced
+  LSB that cannot change the derotator's ``> 63`` compare (seed 1), and an
+  SRAM write-data reload on the edge where the SRAM takes it (seed 2).
+* A reset value of the interpolator's ``first_q``, seen only in the first
+  blocks after a core reset, which the top discards during acquisition
+  (seed 1).
+* A delay-line gate held open by its enable (default, seed 1) or by its test
+  enable taking the inverted ``scan_en`` (seed 2), and the symbol-path gate
+  held open by its enable (seed 2). In idle no read, write or word is
+  pending, so every register behind these gates keeps its value whether it
+  is clocked or not, and only idle power changes. The bench measures no
+  power. It checks the lanes' ADC gates in idle through STATUS bits 11:8, but
+  no register reports the top's gates, and the sign-off's design check fails
+  a bench that reads a signal inside the design (``bench/inside``, seen on a
+  scratch copy of the bench).
+* The lane's core reset stretch cut short in one lane: ``stretch_q[1]`` at 0,
+  so the reset ends with the gate hold (seed 1), one cycle shorter (seed 1),
+  and a reset that lifts for the cycle after edge 2 and returns for one
+  (seed 2). The
+  interface page lets the top and a lane leave reset one cycle apart, and the
+  top's own reset, which still ends after edge 4, holds ``ctl_advance`` at 0,
+  so the lane cannot tick early. What the stretch guarantees, that registers
+  behind a closed gate see the reset, shows only at the lane's pins.
 * The marker count's saturation value, which differs only after 1,919 blocks
-  without a marker, where the skew limit already rejects every pairing.
-* The underflow bit made non-sticky, since an underflow needs an overrun
-  whose own sticky bit keeps the fault up.
-* The delay-line overflow input of the acquisition stuck at 0. An overflow
-  needs the lanes about 1,000 output samples apart, which no case reaches,
-  so the delay-line overflow has no test.
-* The loop output at the integrator's lower limit, which needs the
-  integrator at its rail with KP at 0 or below. Offsets of 3,000 to 7,000 ppm
-  with KP = 0 did not wind it past about a tenth of its range in the model.
+  without a marker, where the skew limit already rejects every pairing
+  (seed 1).
+* The loop output at the integrator's lower limit with a P term of 0 or more
+  (seed 2). With KP and KI both positive the sum passes the lower limit only
+  on a negative increment, so E is negative and the P term is too, and the
+  branch needs KP <= 0 or KI < 0. In the model neither held the integrator
+  at its limit. With KP = 0, or KI negative, offsets of 0.02 to 0.066 output
+  samples a block and slow frequency ramps moved it to a fifth of its range
+  at most in 4,000 blocks. A ramp with KP = 96 and KI = 127 took it to the
+  limit, but with the P term negative.
 
 Known weaknesses
 ----------------

@@ -3,8 +3,7 @@ return to 0 after an ADC reset in idle, the run lists play reset_core_late and
 reset_core_wrap after reset_core and reset_stale after reset_adc0, and tests/idle_gate
 checks the lane's status pin and the top's loop gate on the RTL.
 
-diff --git a/design.json b/design.json
-index 694a3d6..9134a09 100644
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -55,8 +55,8 @@
@@ -18,8 +17,7 @@ index 694a3d6..9134a09 100644
        "+test=reset_adc1",
        "+test=reset_adc2",
        "+test=reset_adc3",
-diff --git a/designs/tcr_lane.json b/designs/tcr_lane.json
-index 14c93ac..4d6e54c 100644
+diff -ruN a/designs/tcr_lane.json b/designs/tcr_lane.json
 --- a/designs/tcr_lane.json
 +++ b/designs/tcr_lane.json
 @@ -52,8 +52,8 @@
@@ -33,11 +31,10 @@ index 14c93ac..4d6e54c 100644
        "+test=reset_adc1",
        "+test=reset_adc2",
        "+test=reset_adc3",
-diff --git a/tb/agung_tcr_tb.sv b/tb/agung_tcr_tb.sv
-index 7177990..718d62e 100644
+diff -ruN a/tb/agung_tcr_tb.sv b/tb/agung_tcr_tb.sv
 --- a/tb/agung_tcr_tb.sv
 +++ b/tb/agung_tcr_tb.sv
-@@ -308,7 +308,6 @@ module agung_tcr_tb;
+@@ -309,7 +309,6 @@
    bit                config_sequence_done;
    int                idle_probe_at;
    int                idle_release_probe_at;
@@ -45,7 +42,7 @@ index 7177990..718d62e 100644
    int                adc_probe_at;
    int                adc_probe_lane;
    int                adc_pre_probe_at;
-@@ -1380,12 +1379,11 @@ module agung_tcr_tb;
+@@ -1392,12 +1391,11 @@
        end
      end
  
@@ -61,7 +58,7 @@ index 7177990..718d62e 100644
        else
          note("STATUS after the ADC release in idle not read, a case event is near");
      end
-@@ -1699,7 +1697,6 @@ module agung_tcr_tb;
+@@ -1711,7 +1709,6 @@
              probe_read(A_ID);
            if (index > 0 && !model_run && !run_intent && idle_probe_at >= 0 && cycle > idle_probe_at) begin
              idle_release_probe_at = cycle + 40;
@@ -69,7 +66,7 @@ index 7177990..718d62e 100644
            end
          end
          adc_event_next++;
-@@ -1819,7 +1816,6 @@ module agung_tcr_tb;
+@@ -1831,7 +1828,6 @@
      config_sequence_done = 0;
      idle_probe_at = -1;
      idle_release_probe_at = -1;
@@ -77,10 +74,8 @@ index 7177990..718d62e 100644
      adc_probe_at = -1;
      adc_probe_lane = 0;
      adc_pre_probe_at = -1;
-diff --git a/tests/idle_gate/idle_gate_tb.sv b/tests/idle_gate/idle_gate_tb.sv
-new file mode 100644
-index 0000000..e6a7ee7
---- /dev/null
+diff -ruN a/tests/idle_gate/idle_gate_tb.sv b/tests/idle_gate/idle_gate_tb.sv
+--- a/tests/idle_gate/idle_gate_tb.sv
 +++ b/tests/idle_gate/idle_gate_tb.sv
 @@ -0,0 +1,158 @@
 +// Lane 1's ADC reset in idle, seen at the lane's status pin and at the top's loop gate
@@ -241,10 +236,8 @@ index 0000000..e6a7ee7
 +  end
 +
 +endmodule
-diff --git a/tests/idle_gate/run.sh b/tests/idle_gate/run.sh
-new file mode 100755
-index 0000000..5a114f2
---- /dev/null
+diff -ruN a/tests/idle_gate/run.sh b/tests/idle_gate/run.sh
+--- a/tests/idle_gate/run.sh
 +++ b/tests/idle_gate/run.sh
 @@ -0,0 +1,30 @@
 +#!/usr/bin/env bash
@@ -277,16 +270,15 @@ index 0000000..5a114f2
 +  echo "idle gate check failed, see $work/idle_gate.log"
 +  exit 1
 +fi
-diff --git a/tests/run_bench.sh b/tests/run_bench.sh
-index 70e4434..ca06200 100755
+diff -ruN a/tests/run_bench.sh b/tests/run_bench.sh
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
+@@ -7,7 +7,7 @@
  build_dir=${BENCH_BUILD_DIR:-build/tb/bench}
  period_ns=${PERIOD_NS:-1}
  case_root=${CASE_ROOT:-tests/cases}
--runs=${RUNS:-"workload idle+capture reset_core reset_adc0 reset_adc1 reset_adc2 reset_adc3 skew drift phase+taps config config:test_mode"}
-+runs=${RUNS:-"workload idle+capture reset_core+reset_core_late,reset_core_wrap reset_adc0+reset_stale reset_adc1 reset_adc2 reset_adc3 skew drift phase+taps config config:test_mode"}
+-runs=${RUNS:-"workload idle+capture reset_core reset_adc0 reset_adc1 reset_adc2 reset_adc3 skew+reach drift phase+taps config config:test_mode"}
++runs=${RUNS:-"workload idle+capture reset_core+reset_core_late,reset_core_wrap reset_adc0+reset_stale reset_adc1 reset_adc2 reset_adc3 skew+reach drift phase+taps config config:test_mode"}
  
  # design files: the RTL folder's own list if it has one, else package first
  if [ -f rtl/files.f ]; then

@@ -155,8 +155,8 @@ eco-scripts:
 # The bench's runs and the RTL check of the idle gates on the patched copy, with the
 # project's case files
 eco-bench: $(ECO_SOURCE)/applied
-	BENCH_BUILD_DIR=$(abspath $(ECO_BUILD)/bench) CASE_ROOT=$(abspath tests/cases) $(ECO_SOURCE)/tests/run_bench.sh
-	IDLE_GATE_BUILD_DIR=$(abspath $(ECO_BUILD)/idle_gate) $(ECO_SOURCE)/tests/idle_gate/run.sh
+	BENCH_BUILD_DIR=$(abspath $(ECO_BUILD)/bench) CASE_ROOT=$(abspath tests/cases) bash $(ECO_SOURCE)/tests/run_bench.sh
+	IDLE_GATE_BUILD_DIR=$(abspath $(ECO_BUILD)/idle_gate) bash $(ECO_SOURCE)/tests/idle_gate/run.sh
 
 # CI's checks of the 1.1 configurations: the lock, the design files and the bench on
 # the patched copy, and the idle gates

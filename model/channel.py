@@ -18,7 +18,8 @@ class Stimulus:
     late_words, and the first late_words words of its stream carry no data
     and no frame flag. The timing offset is in symbols, drift in output
     samples (half a symbol) and drift_rate in output samples per block from
-    ramp_start_block on.
+    ramp_start_block on. A frame is frame_target samples, rounded up to whole
+    words.
     """
 
     seed: int
@@ -37,6 +38,7 @@ class Stimulus:
     noise: float = 1.5
     amplitude: float = 50.0
     rolloff: float = 0.35
+    frame_target: int = FRAME_TARGET
     symbols: dict = field(default_factory=dict, repr=False)
 
     # derived sizes
@@ -48,7 +50,7 @@ class Stimulus:
     @property
     def frame_samples(self):
         # A frame must start on a word boundary, so at P = 10 it is 4100 samples.
-        return -(-FRAME_TARGET // self.word_samples) * self.word_samples
+        return -(-self.frame_target // self.word_samples) * self.word_samples
 
     @property
     def sample_rate(self):

@@ -36,6 +36,7 @@ KIND_QUIET = 7
 KIND_ADC_RESET = 8
 KIND_ADC_RELEASE = 9
 KIND_ADC_HOLD = 10
+KIND_RING_OVERFLOW = 11
 
 ADDRESS_EVENTS = 0x03
 ADDRESS_NOM_RATIO = 0x05
@@ -65,6 +66,13 @@ def cycle_at_word(word):
 MARGIN_BLOCKS = block_at_cycle(MARGIN_CYCLES + CAPTURE_CYCLES)
 POWER_ON_RELEASE_WORD = 12
 POWER_ON_START = block_at_cycle(cycle_at_word(POWER_ON_RELEASE_WORD + 1))
+
+# The bench hears of a delay-line overflow this many cycles before the first block in
+# which the design can see it, and no word may leave this long after the last. The
+# acquisition that follows must pair the same markers this many blocks either side.
+OVERFLOW_LEAD_CYCLES = 100
+OVERFLOW_DRAIN_CYCLES = 200
+OVERFLOW_SPREAD_BLOCKS = 32
 
 # The first word that a lane keeps after rst_adcN_n rises is the one presented four
 # clk_adc cycles later: two synchronizer stages and the two cycles that the reset is held.
@@ -99,6 +107,7 @@ class Acquisition:
     last: int
     dropped: dict
     cut: int = None
+    overflow: bool = False
 
 
 @dataclass
@@ -383,23 +392,63 @@ class Case:
         self.start_acquisition(first, last)
         return cycle
 
+    def ring_overflow(self):
+        """Track the current acquisition until a delay line overflows, then acquire again.
+
+        The model gives the lane and the blocks between which the design overflows,
+        which depend on when it reads. The bench is told from the first of them, and
+        the next acquisition must pair the same markers wherever in that span it starts.
+        """
+        acquisition = self.acquisitions[-1]
+        segment = model_segment(self, acquisition, None, allow_overflow=True, trace=False)
+        if segment.overflow is None:
+            raise ValueError("%s: no delay line overflows in the case" % self.name)
+        block, lanes = segment.overflow
+        if len(lanes) != 1:
+            raise ValueError("%s: lanes %s overflow in one block" % (self.name, lanes))
+        earliest = segment.overflow_from
+        self.add(KIND_RING_OVERFLOW, lanes[0], cycle_at_block(earliest) - OVERFLOW_LEAD_CYCLES)
+        self.add(KIND_QUIET, 0, cycle_at_block(block) + OVERFLOW_DRAIN_CYCLES)
+        acquisition.overflow = True
+        self.cut(block)
+
+        # The acquisition starts with the loss of frame, a few ticks after the block
+        # that overflows, so the general margin does not apply.
+        outcomes = set()
+        for start in range(earliest - OVERFLOW_SPREAD_BLOCKS, block + OVERFLOW_SPREAD_BLOCKS + 1):
+            found = tcr_model.acquire(self.visible_markers({}), start)
+            outcomes.add(None if found is None else (found[1], tuple(found[2]), tuple(found[3])))
+        if len(outcomes) != 1 or None in outcomes:
+            raise ValueError("%s: the acquisition after the overflow at blocks %d to %d is ambiguous"
+                             % (self.name, earliest, block))
+        self.start_acquisition(block, block)
+        return earliest, block, lanes[0]
+
 
 # expected output
+
+def model_segment(case, acquisition, stop_block, allow_overflow=False, trace=True):
+    """The model's segment of one acquisition, up to stop_block or the end of the data."""
+    data_end = len(case.samples[0]) // PKG["LANE_SAMPLES"] - 1
+    marks = case.visible_markers(acquisition.dropped)
+    found = tcr_model.acquire(marks, acquisition.first)
+    reference, skew, last = found[1:]
+    m0 = last[reference] + PKG["N_START"]
+    registers = registers_at(case, m0)
+    stop = data_end if stop_block is None else min(stop_block, data_end)
+    return tcr_model.run_segment(case.samples, m0, reference, skew, registers, stop, trace=trace,
+                                 held_window_rule=case.held_window_rule, allow_overflow=allow_overflow)
+
 
 def build_segments(case):
     """Run the model over every acquisition of a case."""
     segments = []
     data_end = len(case.samples[0]) // PKG["LANE_SAMPLES"] - 1
     for acquisition in case.acquisitions:
-        marks = case.visible_markers(acquisition.dropped)
-        found = tcr_model.acquire(marks, acquisition.first)
-        reference, skew, last = found[1:]
-        m0 = last[reference] + PKG["N_START"]
-        registers = registers_at(case, m0)
         cut = acquisition.cut if acquisition.cut is not None else data_end
-        segment = tcr_model.run_segment(case.samples, m0, reference, skew, registers,
-                                        min(cut + OVERRUN_BLOCKS, data_end), trace=True,
-                                        held_window_rule=case.held_window_rule)
+        segment = model_segment(case, acquisition, cut + OVERRUN_BLOCKS, acquisition.overflow)
+        if acquisition.overflow and segment.overflow is None:
+            raise ValueError("%s: the delay line no longer overflows at block %d" % (case.name, cut))
         before_cut = sum(1 for b in segment.word_blocks if b < cut - OVERRUN_BLOCKS)
         if before_cut < case.min_words:
             raise ValueError("%s: segment from block %d gives only %d words before its cut" % (case.name, m0, before_cut))
@@ -609,6 +658,32 @@ def config():
     return case
 
 
+def reach():
+    # At the skew limit lane 0's delay line starts about 63 words deep. Lane 0's delay
+    # then falls and lane 3's grows by 0.017 output samples a block each, about as fast
+    # as a drift tracker with KD = 127 follows, so lane 0 passes 126 words after some
+    # 30,000 blocks. The wide roll-off gives the detector its steepest slope, and frames
+    # of 8,200 samples let the next acquisition pair the same markers wherever the
+    # design sees the overflow. That acquisition runs at the reset gains and DRIFT_HOLD,
+    # so its depths stay where the skew puts them.
+    case = Case("reach", REACH_CYCLES, dict(BASE, seed=90, amplitude=115.0, rolloff=1.0, noise=0.5, frame_target=8192,
+                                            skew_words=LIMIT_SKEW,
+                                            frame_offset_words=frame_offset(LIMIT_SKEW), ppm=0.0, start_error=0.3,
+                                            drift_rate=(-REACH_RATE, 0.0, 0.0, REACH_RATE), ramp_start_block=400,
+                                            carrier_phase=0.5, carrier_offset_hz=50e3))
+    case.power_on()
+    case.config_write(100, ADDRESS_LOOP_GAIN, Registers(kd=127).loop_gain_word())
+    case.config_write(110, ADDRESS_DRIFT_HOLD, 16)
+    case.config_write(2000, ADDRESS_LOOP_GAIN, Registers().loop_gain_word())
+    case.config_write(2010, ADDRESS_DRIFT_HOLD, PKG["DRIFT_HOLD_RESET"])
+    case.ring_overflow()
+    return case
+
+
+REACH_CYCLES = 34800
+REACH_RATE = 0.017
+
+
 # Together with 1.3 and the nominal ratio of the other runs, these reach every pair of
 # output and tap base that the interpolator can select.
 TAPS_RATIOS = (0.75, 1.6, 1.95, 0.3, 0.52, 0.05, 0.14, 0.9, 0.35, 0.57)
@@ -682,6 +757,7 @@ RUNS = {
     "config": config,
     "taps": taps,
     "capture": capture,
+    "reach": reach,
 }
 
 

@@ -303,17 +303,27 @@ class DelayLines:
     def filling(self, lane):
         return self.next_symbol[lane] // self.slots
 
+    def spread(self):
+        """Words between the lanes that fill furthest ahead and furthest behind."""
+        filled = [self.filling(lane) for lane in range(4)]
+        return max(filled) - min(filled)
+
     def write(self, lane, samples):
         for value in samples:
             self.store[lane][self.next_symbol[lane]] = value
             self.next_symbol[lane] += 1
 
-    def check_depth(self):
+    def check_depth(self, allow_overflow=False):
+        """Lanes whose depth passes RING_WORDS - RING_GUARD, which is a loss of frame."""
+        full = []
         for lane in range(4):
             depth = self.filling(lane) - self.read_index
             self.max_depth = max(self.max_depth, depth)
             if depth > self.ring_words - self.guard:
-                raise ModelCheckError("lane %d delay-line depth %d words would overwrite unread data" % (lane, depth))
+                if not allow_overflow:
+                    raise ModelCheckError("lane %d delay-line depth %d words would overwrite unread data" % (lane, depth))
+                full.append(lane)
+        return full
 
     def reads(self):
         """Every word that can be read now, as four lists of eight samples."""
@@ -488,14 +498,23 @@ class Segment:
     held_window_uses: int = 0
     word_blocks: list = field(default_factory=list)
     trace: list = field(default_factory=list)
+    overflow: tuple = None
+    overflow_from: int = None
 
 
 def run_segment(samples, m0, reference, skew_blocks, registers, stop_block,
-                lane_samples=PKG["LANE_SAMPLES"], trace=False, held_window_rule=True):
+                lane_samples=PKG["LANE_SAMPLES"], trace=False, held_window_rule=True,
+                allow_overflow=False):
     """Track from m0 up to (not including) stop_block and collect the output words.
 
     samples[l] is lane l's arrival sample stream; block m is samples
-    P m to P m + P - 1.
+    P m to P m + P - 1. With allow_overflow a delay-line overflow ends the
+    segment as the loss of frame does in the design: the block that overflows
+    reads nothing, and segment.overflow holds it with the lanes that overflowed.
+
+    The model reads every word as soon as R + 2 <= C(l), while the design may
+    stand one read behind, so its overflow can come from the first block in
+    which the lanes fill one word less apart (segment.overflow_from).
     """
     P = lane_samples
     m0 = int(m0)
@@ -525,7 +544,14 @@ def run_segment(samples, m0, reference, skew_blocks, registers, stop_block,
             if trace:
                 record.append((phase, carry, parity, taps, ontime, error))
         loop.update(errors)
-        lines.check_depth()
+        if allow_overflow and segment.overflow_from is None \
+                and lines.spread() > lines.ring_words - 2 * lines.guard:
+            segment.overflow_from = m
+        full = lines.check_depth(allow_overflow)
+        if full:
+            segment.overflow = (m, full)
+            last_block = m
+            break
         for word in lines.reads():
             path.read(word)
         segment.word_blocks.extend([m] * (len(path.words) - len(segment.word_blocks)))

@@ -207,6 +207,7 @@ def delay_line_overflow_is_flagged():
     lines = tcr_model.DelayLines([0, 0, 0, 0])
     lines.write(0, [1] * 8 * 130)
     expect_failure(lines.check_depth)
+    assert lines.check_depth(allow_overflow=True) == [0] and lines.spread() == 130
     lines = tcr_model.DelayLines([0, 0, 0, 0])
     for lane in range(4):
         lines.write(lane, [lane] * 8 * 20)
@@ -407,10 +408,26 @@ def core_resets_cover_the_pointer_wrap():
 
 
 @test
+def reach_case_overflows_lane_zero():
+    case, segments, studies = built("reach")
+    first, second = segments
+    block, lanes = first.overflow
+    assert lanes == [0] and first.overflow_from < block, first.overflow
+    assert first.skew_blocks == second.skew_blocks and max(first.skew_blocks) > PKG["SKEW_LIMIT_BLOCKS"] - 4
+    assert second.overflow is None and second.max_depth < PKG["RING_WORDS"] // 2 + 2
+
+    # lane 0 starts about half a ring ahead of the read index and drifts the rest of the way
+    start = max(entry["depth"][0] for entry in first.trace[200:400])
+    assert PKG["RING_WORDS"] // 2 - 4 <= start <= PKG["RING_WORDS"] // 2, start
+    events = [event for event in case.events if event.kind == gen_cases.KIND_RING_OVERFLOW]
+    assert len(events) == 1 and events[0].arg == 0
+
+
+@test
 def cases_regenerate_identically():
     missing = []
     with tempfile.TemporaryDirectory() as folder:
-        for name in ("workload", "drift", "skew", "phase", "taps", "capture"):
+        for name in ("workload", "drift", "skew", "phase", "taps", "capture", "reach"):
             case, segments, studies = built(name)
             gen_cases.write_case(case, segments, folder)
             for item in ("meta", "adc0", "adc1", "adc2", "adc3", "events", "expected"):

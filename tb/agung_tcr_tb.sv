@@ -250,6 +250,7 @@ module agung_tcr_tb;
   int                drift_hold_write_cycle;
   bit                hardware_clean;
   bit [3:0]          lanes_reset_since_clear;
+  bit [3:0]          ring_lanes_since_clear;
   bit                lost_frame_since_clear;
   bit                acq_baseline_valid;
   logic [15:0]       acq_baseline;
@@ -485,7 +486,7 @@ module agung_tcr_tb;
       kind = int'(event_lines[i][63:48]);
       arg = int'(event_lines[i][47:32]);
       time_value = int'(event_lines[i][31:0]);
-      if (kind >= 1 && kind <= 7) begin
+      if ((kind >= 1 && kind <= 7) || kind == 11) begin
         if (core_event_count > 0 && time_value < core_event_time[core_event_count-1])
           fail($sformatf("events.hex line %0d is out of time order", i));
         core_event_kind[core_event_count] = kind;
@@ -631,6 +632,7 @@ module agung_tcr_tb;
     upper_clean = '1;
     hardware_clean = 0;
     lanes_reset_since_clear = 4'b0;
+    ring_lanes_since_clear = 4'b0;
     lost_frame_since_clear = 0;
     acq_baseline_valid = 0;
   endfunction
@@ -684,6 +686,7 @@ module agung_tcr_tb;
       end
       A_EVENTS: begin
         model_errors = model_errors & ~(data & EV_ERRORS);
+        ring_lanes_since_clear = ring_lanes_since_clear & ~data[11:8];
         if ((data & EV_HARDWARE) == EV_HARDWARE) begin
           hardware_clean = 1;
           lanes_reset_since_clear = 4'b0;
@@ -707,6 +710,7 @@ module agung_tcr_tb;
   // expected EVENTS hardware bits from what the bench has done
   function automatic void events_expectation(output logic [31:0] value, output logic [31:0] mask);
     value = 32'h0;
+    value[11:8] = ring_lanes_since_clear;
     mask = 32'hFFF8_E000 | EV_UNDERFLOW | EV_RING;
     for (int lane = 0; lane < 4; lane++)
       if (!lanes_reset_since_clear[lane])
@@ -883,6 +887,14 @@ module agung_tcr_tb;
       7: begin
         stream_closed = 1;
         disrupted = 1;
+      end
+      // This lane's delay line is due to overflow, in a cycle that depends on when the
+      // design reads. The stream may stop from here on, and EVENTS must then show the
+      // overflow and a loss of frame.
+      11: begin
+        disrupted = 1;
+        ring_lanes_since_clear[core_event_arg[index] & 3] = 1;
+        lost_frame_since_clear = 1;
       end
       default: ;
     endcase

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 build_dir=${BENCH_BUILD_DIR:-build/tb/bench}
 period_ns=${PERIOD_NS:-1}
 case_root=${CASE_ROOT:-tests/cases}
-runs=${RUNS:-"workload idle+capture reset_core reset_adc0 reset_adc1 reset_adc2 reset_adc3 skew drift phase+taps config config:test_mode"}
+runs=${RUNS:-"workload idle+capture reset_core reset_adc0 reset_adc1 reset_adc2 reset_adc3 skew+reach drift phase+taps config config:test_mode"}
 
 # design files: the RTL folder's own list if it has one, else package first
 if [ -f rtl/files.f ]; then
