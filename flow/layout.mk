@@ -372,7 +372,7 @@ measure-power:
 	@mkdir -p $(MEASURE_POWER)
 	@for level in $(MEASURE_POWER_LEVELS); do \
 	  for run in idle workload; do \
-	    $(PYTHON) flow/measure/power.py config --include signoff/$$level$(SIGNOFF_CONFIG_SUFFIX).toml --name $${level}_$$run \
+	    $(PYTHON) flow/measure/power.py config --include signoff/$${level}$(SIGNOFF_CONFIG_SUFFIX).toml --name $${level}_$$run \
 	      --run $$run --out $(MEASURE_POWER)/$${level}_$$run.toml || exit 2; \
 	  done; \
 	done
