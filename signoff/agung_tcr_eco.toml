@@ -1,5 +1,4 @@
 include = "signoff/agung_tcr.limits.toml"
-name = "agung_tcr_eco"
 design = "build/eco/source/design.json"
 
 # Release 1.1: the top's layout of release 1.0 around four ECO lanes. No fault needs

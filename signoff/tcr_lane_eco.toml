@@ -1,5 +1,4 @@
 include = "signoff/tcr_lane.limits.toml"
-name = "tcr_lane_eco"
 design = "build/eco/source/designs/tcr_lane.json"
 
 # Release 1.1: the patches of eco/ on the RTL of release 1.0, laid into the routed
