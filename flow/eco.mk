@@ -136,8 +136,12 @@ endif
 # reads both levels from the ECO's folders and writes its tables to runs/1.1. The
 # hold record's figures before repair come from the 1.0 stages, where the ECO started.
 # The ECO's databases are taken as built (-o), since their stages are this file's.
+# Every path that this make exports to its scripts is given here, because an
+# exported value would otherwise reach the inner make and win over its defaults.
 ECO_RUNS := runs/1.1
 ECO_SCRIPT_VARS := ECO_SCRIPTS_MAKE=1 LANE_BUILD=$(ECO_LANE) TOP_BUILD=$(ECO_TOP) RUNS_DIR=$(ECO_RUNS) SIGNOFF_CONFIG_SUFFIX=_eco \
+  TOP_LANE_VIEWS=$(ECO_LANE)/views MEASURE_LANE_DEF=$(ECO_LANE)/final.def MEASURE_LANE_SPEF=$(ECO_LANE)/final.spef \
+  MEASURE_LANE_LEF=$(ECO_LANE)/views/tcr_lane.lef MEASURE_TOP_DEF=$(ECO_TOP)/final.def MEASURE_TOP_SPEF=$(ECO_TOP)/final.spef \
   MEASURE_BUILD=$(ECO_BUILD)/measure SCAN_SIM_DIR=$(ECO_BUILD)/scansim HOLD_RECORD_BUILD=$(ECO_BUILD)/hold_record \
   HANDOFF=$(ECO_BUILD)/handoff MEASURE_LANE_SIGNOFF=$(BUILD)/signoff/tcr_lane_eco \
   MEASURE_TOP_SIGNOFF=$(BUILD)/signoff/agung_tcr_eco MEASURE_LANE_PLACED_DEF=$(LANE_BUILD)/9_detail_place.def \
