@@ -366,8 +366,8 @@ at 4,856 ns, 81% of the window. The loop gate's tree draws 81% of its
 full-load power in idle for the same reason. With the gate closed, the timing
 loop and its tree would draw about their leakage (0.05 mW), and we estimate
 the top at about 1.6 mW and the block at about 3.6%, but no such run was
-made. Whether the status bit should clear once
-the reset ends is a question for the RTL.
+made. Release 1.1 clears the bit once the reset ends (below), and its run
+reads 1.58 mW and 3.56%.
 
 Not covered
 ~~~~~~~~~~~
@@ -377,3 +377,36 @@ top's row is its own cells alone and the lanes come from their own runs.
 Glitch power is left out. The idle window ends where idle is left, and the
 bench's run then goes on into the capture case, which the window does not
 reach.
+
+Release 1.1
+-----------
+
+``make eco-scripts`` runs the same scripts on the databases of release 1.1
+(the ECO lane of ``build/eco/tcr_lane`` and the 1.0 top around it in
+``build/eco/agung_tcr``), with the views in ``build/eco/handoff`` and the
+tables in ``runs/1.1``. The figures below are from run signoff-002.
+
+The hand-off views are the same eleven a level, and 7 of 7 read-backs pass
+at each level. The lane's views differ from 1.0's only by the ECO's cells
+inside, since its pins, outline and clock tree are kept.
+
+The ECO adds no hold buffer, so the buffer share is that of 1.0 (lane 914,
+2.42%; top 2,198, 2.96%). After routing no endpoint of either level fails at
+SS, TT or FF in either mode, and the lane's worst slacks are those of 1.0
+(+24.2, +13.3 and +7.1 ps at SS, TT and FF); the ECO's own paths have at least
++14.9 ps of hold at FF. The tables are ``runs/1.1/hold-record-*.csv``.
+
+The idle to full-load ratio falls from 6.97% to 3.56%, because the top's
+loop gate now closes once the lane's ADC-reset status bit has followed the
+reset in idle:
+
+================================================== ========== ========== ============
+part (``runs/1.1/measure-power.csv``)              1.0 idle   1.1 idle   workload
+================================================== ========== ========== ============
+top's own cells                                    4.155 mW   1.577 mW   24.525 mW
+of which the loop gate's tree                      0.848      0.033      1.045
+of which the timing loop                           1.760      0.120      6.035
+four lanes, each with its own activity             1.091      1.099      50.71
+block, idle to full load                           6.97%      3.56%      limit 15%
+================================================== ========== ========== ============
+

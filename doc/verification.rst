@@ -263,3 +263,10 @@ release 1.0 and passes on 1.1:
 The bench still does not play a power-up with the ADC resets released before
 ``rst_core_n``, which 1.1 allows. A core reset alone with the ADC sides
 writing is the same case for the FIFO and is covered.
+
+One more weakness was found by reading the RTL and the datapath page, and is
+not simulated. The acquisition's marker counts saturate at 2,047 blocks. With
+frames longer than about 20,000 samples, two lanes skewed beyond the
+1,024-sample limit could then read equal saturated counts and be paired,
+which the interface page's skew rule forbids. The cases use frames of at
+most 8,200 samples.
