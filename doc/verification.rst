@@ -33,12 +33,13 @@ four lanes reach the core in the same cycles and the lock-step pairing is the
 one the model computes. The clk_core period is the bench's ``+period_ns``.
 
 Event kinds, with ``time`` in core cycles for kinds 1 to 7 and in clk_adc
-cycles (the word index) for kinds 8 to 10:
+cycles (the word index) for kinds 8 to 10, and in blocks for kind 11:
 
 ==== ================================================================
 kind meaning
 ==== ================================================================
-1    assert ``rst_core_n`` (low)
+1    assert ``rst_core_n`` (low); ``arg`` names the register read at the
+     release (ID if 0)
 2    release ``rst_core_n``
 3    configuration write: ``arg`` is the address, the next event line holds
      the data in its low 32 bits (kind 0)
@@ -50,6 +51,8 @@ kind meaning
 9    release ``rst_adcN_n`` of lane ``arg``
 10   hold clk_adc low for ``arg`` cycles before the edge that captures
      word ``time`` (once in a case)
+11   from this block on lane ``arg``'s delay line may overflow, and the
+     stream may stop
 ==== ================================================================
 
 A later case of a run starts on a falling edge of clk_core with every reset
@@ -84,7 +87,9 @@ capture           R17), with lane 1's ADC reset in idle; then the capture case o
 reset_core        ``rst_core_n`` alone in mid-traffic, and a configuration access in
                   the first cycle after it (R7)
 reset_adc0 .. 3   each ``rst_adcN_n`` alone in mid-traffic at the skew limit (R7)
-skew              1,024 ADC samples of skew, a lane started late and a drift ramp (R3)
+skew, then reach  1,024 ADC samples of skew, a lane started late and a drift ramp (R3);
+                  then the reach case, whose drifts take lane 0's delay line to an
+                  overflow and a new acquisition
 drift             fixed lane drifts of 0.1 and 0.5 output samples (R2)
 phase, then taps  the phase and loop-output case of R1, with a +50 ppm symbol offset;
                   then the taps case: clipped full-scale samples, and NOM_RATIO at
@@ -97,6 +102,22 @@ config, test mode the config case with ``+variant=test_mode``: ``test_mode`` is 
                   the design follows clk_test and ignores clk_core, and the status,
                   FIFO overflow and underflow and sticky clearing are checked
                   around ADC resets and a core reset
+================= ==============================================================
+
+Release 1.1 plays three more cases, after ``reset_core`` and ``reset_adc0``
+in the same runs (``eco/04-bench-cases.patch``), and ``tests/idle_gate``:
+
+================= ==============================================================
+run               purpose
+================= ==============================================================
+reset_core_late   ``reset_core`` with the release 24 cycles later, where every
+                  write pointer stands 12 words past a multiple of 16 (R18)
+reset_core_wrap   18 core resets, one frame apart, with the write pointer at each
+                  of its 16 places, each with an EVENTS read in the first cycle
+                  after the release (R18)
+reset_stale       lane 0's ADC reset four words after its marker (R20)
+idle_gate         RTL alone: the lane's status pin and the loop gate after an
+                  ADC reset in idle (R19)
 ================= ==============================================================
 
 The taps case puts the interpolator outputs on tap bases that the nominal
@@ -112,9 +133,9 @@ block early. The twelfth runs the drift trackers with a negative KD, whose
 sign the loop's copy of LOOP_GAIN must keep.
 
 In idle the bench reads STATUS after every ADC reset that is released there.
-The lane's core branch is gated again once its reset has been released, so
-its status pin keeps what it took in the last open cycle, and STATUS shows
-that ADC side in reset until leaving idle opens the lanes' core gates. In the
+In release 1.0 the lane's core branch was gated again in the cycle in which
+its reset ended, so STATUS showed that ADC side in reset until leaving idle,
+and the 1.0 bench expects that. The 1.1 bench expects the bit back at 0. In the
 second reset of the capture case, a FIFO that counted the stalled word
 before writing it would hand over stale data in its place. The lane would
 then miss the marker, and the next acquisition would pair other frames.
