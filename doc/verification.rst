@@ -190,6 +190,15 @@ seed 2  25 of 30      19 of 20      25 of 30 and 19 of 20
 Seed 2 stays one below the bar. Every survivor left in the three draws is
 listed below with its reason.
 
+On release 1.1 (``signoff/agung_tcr_eco.toml``, with the ECO's patched RTL
+and its three more cases) the top catches 29 of 30 and 20 of 20 at the
+default draw (run signoff-002), 26 of 30 and 17 of 20 at seed 1 and 25 of 30
+and 19 of 20 at seed 2, from runs of the mutant check alone on the ECO
+build. The patched lane files change the draws a little: seed 1 then leaves
+two lost resets of the Farrow and detector registers of an output that the
+top discards after a core reset, and the reach case still catches the
+delay-line overflow input. Seed 2 leaves the same six survivors as on 1.0.
+
 Delay-line overflow
 ~~~~~~~~~~~~~~~~~~~
 
