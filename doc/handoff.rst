@@ -392,9 +392,10 @@ inside, since its pins, outline and clock tree are kept.
 
 The ECO adds no hold buffer, so the buffer share is that of 1.0 (lane 914,
 2.42%; top 2,198, 2.96%). After routing no endpoint of either level fails at
-SS, TT or FF in either mode, and the lane's worst slacks are those of 1.0
-(+24.2, +13.3 and +7.1 ps at SS, TT and FF); the ECO's own paths have at least
-+14.9 ps of hold at FF. The tables are ``runs/1.1/hold-record-*.csv``.
+SS, TT or FF in either mode. The lane's worst slacks are +24.2, +13.2 and
++7.1 ps at SS, TT and FF (1.0: +24.2, +13.3, +7.1), and flat timing's worst is
++6.1 ps at FF in shift (1.0: +5.9). The ECO's own paths had at least +14.9 ps
+of hold at FF at global route. The tables are ``runs/1.1/hold-record-*.csv``.
 
 The idle to full-load ratio falls from 6.97% to 3.56%, because the top's
 loop gate now closes once the lane's ADC-reset status bit has followed the

@@ -22,3 +22,8 @@ top-005e,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (bump-f
 top-006,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (clk_test legs; build of top-005),0,0,28.1,9.6,8.9,0,not run,,,top-006-test-legs.rst
 signoff-001 lane,17648 cells 3267 flops,1050x342,14_final (clean rebuild; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3138.5,60.5,signoff-001-clean-rebuild.rst
 signoff-001 top,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (clean rebuild; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-001-clean-rebuild.rst
+eco-001 lane,17739 cells 3269 flops (patched; layout is 1.0's plus 24 cells),1050x342,14_final (ECO on the routed 1.0 lane; development build),0,0,29.0,7.0,7.0,0,0,3141.0,60.6,eco-001-lane-resets.rst
+signoff-002 lane,17648 cells 3267 flops,1050x342,14_final (clean rebuild of 1.0; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3138.5,60.5,signoff-002-release-1.1.rst
+signoff-002 top,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (clean rebuild of 1.0; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-002-release-1.1.rst
+signoff-002 lane 1.1,17739 cells 3269 flops (patched; layout is 1.0's plus 24 cells),1050x342,14_final (ECO; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3141.0,60.6,signoff-002-release-1.1.rst
+signoff-002 top 1.1,32584 cells 4733 flops (1.1 lanes as routed views),5185x516,16_fill (1.0 layout; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-002-release-1.1.rst

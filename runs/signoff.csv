@@ -15,6 +15,22 @@ agung_tcr,symbol_rate_margin,1
 agung_tcr,synth_cells,32584
 agung_tcr,timed_endpoints,21664
 agung_tcr,wire_length_um,303617
+agung_tcr_eco,bench_samples_per_cycle,10
+agung_tcr_eco,bench_symbols_per_kcycle,4501
+agung_tcr_eco,cell_area_um2,6127.57
+agung_tcr_eco,core_area_um2,39008.2
+agung_tcr_eco,die_area_um2,39462.2
+agung_tcr_eco,excepted_endpoints,82
+agung_tcr_eco,exceptions,10
+agung_tcr_eco,hold_slack_ns,0.009038
+agung_tcr_eco,max_delays_ns,1
+agung_tcr_eco,period_ns,1
+agung_tcr_eco,power_mw,117.257
+agung_tcr_eco,setup_slack_ns,0.030303
+agung_tcr_eco,symbol_rate_margin,1
+agung_tcr_eco,synth_cells,32584
+agung_tcr_eco,timed_endpoints,21664
+agung_tcr_eco,wire_length_um,303617
 tcr_lane,bench_samples_per_cycle,10
 tcr_lane,bench_symbols_per_kcycle,4501
 tcr_lane,cell_area_um2,3138.49
@@ -30,3 +46,18 @@ tcr_lane,setup_slack_ns,0.028956
 tcr_lane,synth_cells,17648
 tcr_lane,timed_endpoints,13236
 tcr_lane,wire_length_um,104009
+tcr_lane_eco,bench_samples_per_cycle,10
+tcr_lane_eco,bench_symbols_per_kcycle,4501
+tcr_lane_eco,cell_area_um2,3141.01
+tcr_lane_eco,core_area_um2,5235.68
+tcr_lane_eco,die_area_um2,5397.81
+tcr_lane_eco,excepted_endpoints,198
+tcr_lane_eco,exceptions,10
+tcr_lane_eco,hold_slack_ns,0.007028
+tcr_lane_eco,max_delays_ns,1
+tcr_lane_eco,period_ns,1
+tcr_lane_eco,power_mw,12.6675
+tcr_lane_eco,setup_slack_ns,0.028956
+tcr_lane_eco,synth_cells,17739
+tcr_lane_eco,timed_endpoints,13244
+tcr_lane_eco,wire_length_um,104262
