@@ -53,7 +53,12 @@ read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_PROCS)] $::env(SYNTH_SDC)
 # A gate whose enable is tied open would otherwise be swept away with its test enable.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -stages $out/stages
+# A grade of its own may add options to the build (SYNTH_SETTINGS names its script).
+set synth_options {}
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+  source $::env(SYNTH_SETTINGS)
+}
+synthesize {*}$synth_options -stages $out/stages
 report_results
 write_netlist $out/synth.v
 

@@ -15,13 +15,16 @@ tools:
 	done
 
 # synthesis
+# SYNTH_SETTINGS names a script of a grade's own settings, sourced before the build.
+SYNTH_SETTINGS ?=
+
 # $(call synthesize,TOP,FILE LIST,SDC,RESET PORTS,BLACK BOXES) writes $(BUILD)/TOP/synth.v,
 # its stages for the equivalence check and the cell counts in $(BUILD)/TOP/cells.txt.
 define synthesize
 @mkdir -p $(BUILD)/$(1)
 @echo "synthesis: $(1), $(3)"
 @SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) \
-  SYNTH_RESETS="$(4)" SYNTH_BLACKBOX="$(5)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(THREADS) \
+  SYNTH_RESETS="$(4)" SYNTH_BLACKBOX="$(5)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(THREADS) SYNTH_SETTINGS=$(SYNTH_SETTINGS) \
   $(SYNTH) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
   || { tail -n 40 $(BUILD)/$(1)/synth.log; exit 1; }
 @grep -h 'FLOW-04[0-2]' $(BUILD)/$(1)/synth.log
