@@ -87,14 +87,14 @@ $(BUILD)/agung_tcr/rtl.f: $(call content,design.json)
 
 # The lane is synthesized alone. The top holds it as a black box, since it is hardened.
 $(BUILD)/tcr_lane/synth.v: $(call content,$(BUILD)/tcr_lane/rtl.f $(LANE_RTL) $(RTL_INCLUDES) \
-    constraints/tcr_lane_func.sdc tools/synth.tcl)
+    $(LANE_SDC_FUNC) tools/synth.tcl $(SYNTH_SETTINGS))
 	@test -f $(SIGNOFF_SDC_PROCS) || { echo "no sign-off SDC procedures at $(SIGNOFF_SDC_PROCS)"; exit 1; }
-	$(call synthesize,tcr_lane,$(call source_of,$<),constraints/tcr_lane_func.sdc,rst_core_n rst_adc_n,)
+	$(call synthesize,tcr_lane,$(call source_of,$<),$(LANE_SDC_FUNC),rst_core_n rst_adc_n,)
 
 $(BUILD)/agung_tcr/synth.v: $(call content,$(BUILD)/agung_tcr/rtl.f $(TOP_RTL) $(RTL_INCLUDES) \
-    constraints/agung_tcr_func.sdc tools/synth.tcl)
+    $(TOP_SDC_FUNC) tools/synth.tcl $(SYNTH_SETTINGS))
 	@test -f $(SIGNOFF_SDC_PROCS) || { echo "no sign-off SDC procedures at $(SIGNOFF_SDC_PROCS)"; exit 1; }
-	$(call synthesize,agung_tcr,$(call source_of,$<),constraints/agung_tcr_func.sdc,rst_core_n rst_adc0_n rst_adc1_n rst_adc2_n rst_adc3_n,tcr_lane)
+	$(call synthesize,agung_tcr,$(call source_of,$<),$(TOP_SDC_FUNC),rst_core_n rst_adc0_n rst_adc1_n rst_adc2_n rst_adc3_n,tcr_lane)
 
 # The top's count holds each lane once, as a black box.
 cells: synth-lane synth-top

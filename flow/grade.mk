@@ -23,9 +23,74 @@ $(GRADE_SOURCE)/applied: $(call content,$(ECO_SOURCE)/applied $(GRADE_PATCHES) f
 	    || { echo "grade: $$patch does not apply"; exit 1; }; \
 	done
 	$(PYTHON) flow/grade/design_grade.py --from $(ECO_SOURCE) --to $(GRADE_SOURCE) --core-ns $(GRADE_CORE_NS) \
-	  --adc-ns $(GRADE_ADC_NS) --case-root $(GRADE_CASES) design.json designs/tcr_lane.json
+	  --adc-ns $(GRADE_ADC_NS) --case-root $(GRADE_CASES) \
+	  --sdc constraints/agung_tcr_func.sdc=constraints/agung_tcr_1100_func.sdc \
+	  --sdc constraints/tcr_lane_func.sdc=constraints/tcr_lane_1100_func.sdc design.json designs/tcr_lane.json
 	@cd $(GRADE_SOURCE) && find . -type f ! -name applied | LC_ALL=C sort | xargs sha1sum > applied
 
 .PHONY: grade-source
 grade-source: $(GRADE_SOURCE)/applied
+
+# Both levels of the grade, in a make of their own whose build folder is the grade's.
+# Every path that the layout and the project's scripts read is given here, because an
+# exported value would otherwise reach the inner make and win over its defaults.
+GRADE_LANE_RTL = $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(LANE_RTL))
+GRADE_TOP_RTL = $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(TOP_RTL))
+GRADE_LANE := $(GRADE_BUILD)/tcr_lane
+GRADE_TOP := $(GRADE_BUILD)/agung_tcr
+GRADE_RUNS := runs/1.2
+GRADE_VARS = GRADE_MAKE=1 ECO_SCRIPTS_MAKE=1 BUILD=$(GRADE_BUILD) LANE_RTL="$(GRADE_LANE_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
+  SYNTH_SETTINGS=tools/synth_1100.tcl LANE_BUILD=$(GRADE_LANE) TOP_BUILD=$(GRADE_TOP) TOP_LANE_VIEWS=$(GRADE_LANE)/views \
+  LANE_NETLIST=$(GRADE_LANE)/synth.v TOP_NETLIST=$(GRADE_TOP)/synth.v \
+  LANE_SDC_FUNC=constraints/tcr_lane_1100_func.sdc LANE_SDC_SHIFT=constraints/tcr_lane_shift.sdc \
+  TOP_SDC_FUNC=constraints/agung_tcr_1100_func.sdc TOP_SDC_SHIFT=constraints/agung_tcr_shift.sdc \
+  RUNS_DIR=$(GRADE_RUNS) SIGNOFF_CONFIG_SUFFIX=_1100 \
+  MEASURE_BUILD=$(GRADE_BUILD)/measure MEASURE_LANE_DEF=$(GRADE_LANE)/final.def MEASURE_LANE_SPEF=$(GRADE_LANE)/final.spef \
+  MEASURE_LANE_LEF=$(GRADE_LANE)/views/tcr_lane.lef MEASURE_TOP_DEF=$(GRADE_TOP)/final.def MEASURE_TOP_SPEF=$(GRADE_TOP)/final.spef \
+  MEASURE_LANE_PLACED_DEF=$(GRADE_LANE)/9_detail_place.def MEASURE_LANE_SIGNOFF=$(BUILD)/signoff/tcr_lane_1100 \
+  MEASURE_TOP_SIGNOFF=$(BUILD)/signoff/agung_tcr_1100 SCAN_SIM_DIR=$(GRADE_BUILD)/scansim \
+  HOLD_RECORD_BUILD=$(GRADE_BUILD)/hold_record HANDOFF=$(GRADE_BUILD)/handoff \
+  HOLD_LANE_CTS_DB=$(GRADE_LANE)/10_cts.odb HOLD_LANE_REPAIR_DEF=$(GRADE_LANE)/11_cts_repair.def \
+  HOLD_TOP_CTS_DB=$(GRADE_TOP)/11_cts.odb HOLD_TOP_REPAIR_DEF=$(GRADE_TOP)/12_cts_repair.def
+GRADE_MAKE_CALL = $(MAKE) --no-print-directory $(GRADE_VARS) LANE_PIN_PLACES=$(GRADE_LANE)/pin_places.tcl
+
+# The lane's pins, copied from release 1.1's routed lane
+$(GRADE_LANE)/pin_places.tcl: $(call content,$(ECO_LANE)/final.def flow/grade/pins_from_def.py)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/grade/pins_from_def.py --def $(ECO_LANE)/final.def --out $@
+
+.PHONY: grade-lane grade-top grade-synth
+grade-synth: $(GRADE_SOURCE)/applied
+	$(GRADE_MAKE_CALL) synth-lane synth-top
+
+grade-lane: $(GRADE_SOURCE)/applied $(GRADE_LANE)/pin_places.tcl
+	$(GRADE_MAKE_CALL) lane-back
+
+grade-top: grade-lane
+	$(GRADE_MAKE_CALL) top-back
+
+# Any other target of the flow or the scripts on the grade: make grade-run GRADE_TARGETS="..."
+.PHONY: grade-run
+grade-run: $(GRADE_SOURCE)/applied $(GRADE_LANE)/pin_places.tcl
+	$(GRADE_MAKE_CALL) $(GRADE_TARGETS)
 endif
+
+# The plan of closure: the failing setup endpoints of release 1.1's routed databases
+# under the grade's constraints at SS, at each level and flat across the hierarchy
+GRADE_PLAN := $(GRADE_BUILD)/plan
+GRADE_PATHS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_TIMER="$(MEASURE_TIMER)" OPENROAD="$(OPENROAD)" \
+  MEASURE_THREADS=$(THREADS) MEASURE_LANE_INSTANCES="$(MEASURE_LANE_INSTANCES)" \
+  LANE_SDC_FUNC=constraints/tcr_lane_1100_func.sdc LANE_SDC_SHIFT=constraints/tcr_lane_shift.sdc \
+  TOP_SDC_FUNC=constraints/agung_tcr_1100_func.sdc TOP_SDC_SHIFT=constraints/agung_tcr_shift.sdc
+
+.PHONY: grade-plan-paths
+grade-plan-paths: export PATHS_SLACK_MAX = 300
+grade-plan-paths:
+	@mkdir -p $(GRADE_PLAN)
+	$(GRADE_PATHS_ENV) MEASURE_LANE_DEF=$(ECO_LANE)/final.def MEASURE_LANE_SPEF=$(ECO_LANE)/final.spef \
+	  flow/grade/paths.sh lane SS $(GRADE_PLAN)/lane_SS.csv
+	$(GRADE_PATHS_ENV) MEASURE_LANE_DEF=$(ECO_LANE)/final.def MEASURE_LANE_SPEF=$(ECO_LANE)/final.spef \
+	  MEASURE_TOP_DEF=$(ECO_TOP)/final.def MEASURE_TOP_SPEF=$(ECO_TOP)/final.spef MEASURE_LANE_LEF=$(ECO_LANE)/views/tcr_lane.lef \
+	  flow/grade/paths.sh top SS $(GRADE_PLAN)/flat_SS.csv
+	$(PYTHON) flow/grade/classify_paths.py --part lane=$(GRADE_PLAN)/lane_SS.csv --part flat=$(GRADE_PLAN)/flat_SS.csv \
+	  --out $(GRADE_PLAN)/classes.csv

@@ -10,7 +10,10 @@ PYTHON ?= python3
 LANE_STAGES := 1_floorplan 2_scan_swap 3_pins 4_taps 5_pdn 6_global_place 7_scan_stitch 8_repair 9_detail_place
 LANE_COMMON := flow/lane/settings.tcl flow/lane/load.tcl
 
-export LANE_BUILD LANE_NETLIST LANE_SDC_FUNC LANE_SDC_SHIFT PLATFORM_DIR
+# LANE_PIN_PLACES names a file of pin places to copy in place of the pin stage's own.
+LANE_PIN_PLACES ?=
+
+export LANE_BUILD LANE_NETLIST LANE_SDC_FUNC LANE_SDC_SHIFT PLATFORM_DIR LANE_PIN_PLACES
 
 define lane_stage
 $(LANE_BUILD)/$(1).odb: $(call content,flow/lane/$(2).tcl $(3) $(LANE_COMMON))
@@ -21,7 +24,7 @@ endef
 
 $(eval $(call lane_stage,1_floorplan,floorplan,$(LANE_NETLIST) $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT)))
 $(eval $(call lane_stage,2_scan_swap,scan_swap,$(LANE_BUILD)/1_floorplan.odb flow/scan/swap_flops.tcl))
-$(eval $(call lane_stage,3_pins,pins,$(LANE_BUILD)/2_scan_swap.odb))
+$(eval $(call lane_stage,3_pins,pins,$(LANE_BUILD)/2_scan_swap.odb $(LANE_PIN_PLACES)))
 $(eval $(call lane_stage,4_taps,taps,$(LANE_BUILD)/3_pins.odb))
 $(eval $(call lane_stage,5_pdn,pdn,$(LANE_BUILD)/4_taps.odb))
 $(eval $(call lane_stage,6_global_place,global_place,$(LANE_BUILD)/5_pdn.odb))

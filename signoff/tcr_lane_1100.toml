@@ -54,12 +54,12 @@ against = "pin"
 [[timing.port]]
 name = ["ctl_*", "lane_enable*"]
 modes = ["func"]
-input_ns = [0.02, 0.5]
+input_ns = [0.02, 0.455]
 
 [[timing.port]]
 name = ["smp_*", "ted_*", "lane_blocks*", "lane_status*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.455]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

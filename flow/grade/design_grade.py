@@ -16,7 +16,9 @@ def moved(path, source, copy):
     return path
 
 
-def grade(design, source, copy, core_ns, adc_ns, case_root):
+def grade(design, source, copy, core_ns, adc_ns, case_root, sdc_map):
+    flow = design.get("flow") or {}
+    flow["sdc"] = [sdc_map.get(path, path) for path in flow.get("sdc") or []]
     for key in ("files", "inc"):
         design[key] = [moved(path, source, copy) for path in design.get(key) or []]
     for key in ("files", "inc"):
@@ -46,15 +48,21 @@ def main():
     parser.add_argument("--core-ns", type=float, required=True)
     parser.add_argument("--adc-ns", type=float, required=True)
     parser.add_argument("--case-root", required=True)
+    parser.add_argument("--sdc", action="append", default=[], metavar="OLD=NEW",
+                        help="a constraint file of release 1.1 and the grade's own in its place")
     parser.add_argument("designs", nargs="+", help="design files, as named in the project")
     args = parser.parse_args()
 
+    sdc_map = dict(pair.split("=", 1) for pair in args.sdc)
+    for path in sdc_map.values():
+        if not os.path.isfile(path):
+            sys.exit("no constraint file %s" % path)
     if not os.path.isdir(args.case_root):
         sys.exit("no case folder %s" % args.case_root)
     for name in args.designs:
         with open(os.path.join(args.source, name)) as stream:
             design = json.load(stream)
-        grade(design, args.source, args.to, args.core_ns, args.adc_ns, args.case_root)
+        grade(design, args.source, args.to, args.core_ns, args.adc_ns, args.case_root, sdc_map)
         for entry in design["files"] + design["bench"]["files"]:
             if not os.path.isfile(entry):
                 sys.exit("grade design %s names a missing file: %s" % (name, entry))

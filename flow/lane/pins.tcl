@@ -3,6 +3,15 @@ set previous_stage 2_scan_swap
 source flow/lane/load.tcl
 read_constraints
 
+# A grade that keeps another release's pins copies them from the file that
+# LANE_PIN_PLACES names, since the placer would choose them again from the new netlist.
+if {[info exists ::env(LANE_PIN_PLACES)] && $::env(LANE_PIN_PLACES) ne ""} {
+  source $::env(LANE_PIN_PLACES)
+  puts "pins: copied from $::env(LANE_PIN_PLACES)"
+  write_stage 3_pins
+  exit
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

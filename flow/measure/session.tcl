@@ -156,11 +156,12 @@ foreach mode $modes {
 # The top's functional constraints time each lane as a block and except only
 # the scan ports of the lanes' ADC chains. Read flat, the synchronizers inside
 # lane N join its clk_adcN registers to clk_core, and they get the lane's own
-# bound and hold exception (constraints/tcr_lane_func.sdc). Only lane N has
+# bound of one clk_core period and hold exception (constraints/tcr_lane_func.sdc). Only lane N has
 # clk_adcN registers, so naming them keeps every other path between the
 # clocks timed.
 if {$level eq "top" && "func" in $modes} {
   set_mode func
+  set core_period [get_property [get_clocks clk_core] period]
   foreach inst $lane_instances {
     set lane [string index $inst end]
     set adc_registers [all_registers -clock clk_adc$lane]
@@ -168,9 +169,9 @@ if {$level eq "top" && "func" in $modes} {
       puts "FAIL input: no clk_adc$lane registers in $inst"
       exit 2
     }
-    set_max_delay 1000 -ignore_clock_latency -from $adc_registers -to [get_clocks clk_core]
+    set_max_delay $core_period -ignore_clock_latency -from $adc_registers -to [get_clocks clk_core]
     set_false_path -hold -from $adc_registers -to [get_clocks clk_core]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $adc_registers
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $adc_registers
     set_false_path -hold -from [get_clocks clk_core] -to $adc_registers
   }
 }
