@@ -69,6 +69,26 @@ grade-lane: $(GRADE_SOURCE)/applied $(GRADE_LANE)/pin_places.tcl
 grade-top: grade-lane
 	$(GRADE_MAKE_CALL) top-back
 
+# Sign-off of the grade: the lane first, whose whole run the top's levels check reads
+.PHONY: signoff-1100-lane signoff-1100-top grade-scripts release-1100
+
+signoff-1100-lane: grade-lane $(ECO_LANE)/final.def
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/tcr_lane_1100.toml
+
+signoff-1100-top: grade-top $(ECO_TOP)/final.def signoff-1100-lane
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/agung_tcr_1100.toml
+
+# The project's scripts on the grade, with their tables in runs/1.2
+GRADE_SCRIPTS ?= measure scan-sim-lane scan-sim-top handoff hold-record
+
+grade-scripts: $(GRADE_SOURCE)/applied $(GRADE_LANE)/pin_places.tcl
+	@mkdir -p $(GRADE_RUNS)
+	$(GRADE_MAKE_CALL) -k -j 1 $(GRADE_SCRIPTS)
+
+release-1100:
+	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/tcr_lane_1100 signoff/tcr_lane_1100.toml
+	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/agung_tcr_1100 signoff/agung_tcr_1100.toml
+
 # Any other target of the flow or the scripts on the grade: make grade-run GRADE_TARGETS="..."
 .PHONY: grade-run
 grade-run: $(GRADE_SOURCE)/applied $(GRADE_LANE)/pin_places.tcl
