@@ -59,7 +59,7 @@ ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 endif
 include flow/hold_record.mk flow/handoff.mk
-include flow/eco.mk flow/grade.mk
+include flow/eco.mk flow/grade.mk flow/grade_bench.mk
 LANE_LAST := $(LANE_BUILD)/$(lastword $(LANE_STAGES))
 equiv-lane: $(LANE_LAST).odb
 

@@ -300,3 +300,87 @@ frames longer than about 20,000 samples, two lanes skewed beyond the
 1,024-sample limit could then read equal saturated counts and be paired,
 which the interface page's skew rule forbids. The cases use frames of at
 most 8,200 samples.
+
+The 1,100 MHz grade
+-------------------
+
+The grade runs clk_core at 909 ps and every clk_adc at 1,939 ps. The ratio of
+the two stays within 0.01% of release 1.1's, so the design does the same work
+in each cycle. The bench takes the clk_adc period from ``meta.hex``, so
+release 1.1's cases played at 909 ps still run clk_adc at 2,133 ps, give
+4,091 symbols per 1,000 cycles, and the ``reset_core`` run fails. The grade therefore
+has cases of its own in ``tests/cases/grade_1100/``, which ``make
+cases-1100`` writes with ``model/gen_cases.py --core-ps 909 --adc-ps 1939``.
+Each file's first line names that command. With the default periods of 1,000
+and 2,133 ps the script writes release 1.1's cases byte for byte.
+
+Every quantity that follows from the periods is taken from these options: the
+conversions between core cycles, ADC words and blocks, the events timed in ps,
+the clk_adc period in ``meta.hex``, and the channel's word rate. The word rate
+scales with clk_adc from 468.75 MHz at 2,133 ps, which gives 515.65 MHz at
+1,939 ps, so a carrier offset turns the carrier a little less per sample.
+
+The reach case needs one change beyond the periods. A small change in the
+drift tracker's lag moves its overflow by hundreds of blocks, and at the
+grade the span in which the design may see it (blocks 31,344 to 31,527) holds
+lane 0's marker at block 31,460, so the next acquisition could pair either of
+two frames. The model now starts the drift ramp at the first of blocks 400,
+500, 600 and 700 whose overflow span is clear of a marker. Release 1.1 keeps
+block 400. The grade takes block 500, with its overflow span at blocks 30,763
+to 30,951.
+
+The run list is release 1.1's, and the grade's design files add
+``+case_root=tests/cases/grade_1100`` to every run: ``workload``, ``idle``
+then ``capture``, ``reset_core`` then ``reset_core_late`` and
+``reset_core_wrap``, ``reset_adc0`` then ``reset_stale``, ``reset_adc1`` to
+``reset_adc3``, ``skew`` then ``reach``, ``drift``, ``phase`` then ``taps``,
+``config``, and ``config`` in test mode.
+
+The figures below were measured on the grade's copy of the sources (``make
+grade-source``). ``make grade-bench`` runs the bench at 0.909 ns and the
+idle-gate check, ``make function-1100`` adds the sign-off command's lock,
+design and bench checks of ``signoff/tcr_lane_1100.toml`` and
+``signoff/agung_tcr_1100.toml``, and ``make grade-latency`` measures the loop
+latencies. Mutants and coverage come from ``signoff run -j 4 CONFIG --only
+mutants,coverage`` on each grade configuration at the default draw.
+
+============================== ============================= ==================
+check                          result                        bar
+============================== ============================= ==================
+bench, 12 runs at 0.909 ns     12 passed                     all pass
+idle-gate check                pass                          pass
+sign-off lock, design, bench   pass at both levels           pass
+``symbols_per_kcycle``         4,501                         at least 4,500
+timing loop latency            13 cycles at full rate        at most 14
+phase loop latency             13 cycles at full rate (15 at at most 16
+                               the workload's rate)
+lane mutants                   28 of 30, 20 of 20            26 of 30, 14 of 20
+top mutants                    29 of 30, 20 of 20            26 of 30, 14 of 20
+lane coverage                  100% of lines and branches    90% of each
+top coverage                   99.2% of lines, 97.8% of      90% of each
+                               branches
+============================== ============================= ==================
+
+The margin on the symbol rate is one symbol per 1,000 cycles. At 909 and
+1,939 ps a lane delivers 0.46880 words per core cycle, which is 4,500.5
+symbols per 1,000 cycles, so the clocks and not the design set the figure.
+The sign-off command's bench check confirms that the runs apply 0.909 ns to
+clk_core and 1.939 ns to every clk_adc.
+
+The latency and idle-gate benches keep their own fixed clocks of 1.000 and
+2.133 ns, which no option changes. They ran on the grade's RTL, and the
+latency bench on the grade's workload case, but not at the grade's periods.
+Both count clock edges, and the clock ratio is the same within 0.01%, so we
+expect the same counts at 909 ps.
+
+Three mutants survive. The two of the lane also survive release 1.1's cases in
+the same draw (``signoff/tcr_lane_eco.toml``, mutants alone). In the lane, the reset value of output 2's Farrow ``t_q`` is
+multiplied by ``mu_q``, which resets to 0, until both load at the first tick.
+A reset value of the interpolator's ``parity_line_q`` shows only in the first
+blocks after a core reset, which the top discards during acquisition. At the
+top, delay-line gate 3 held open by its enable changes only idle power. It is
+the default draw's survivor listed under Survivors above.
+
+The model's own checks (``model/test_model.py``) were run at the default
+periods only. Gate-level simulation and every check after synthesis were not
+run, because the grade has no netlist or layout yet.

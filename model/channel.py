@@ -39,6 +39,7 @@ class Stimulus:
     amplitude: float = 50.0
     rolloff: float = 0.35
     frame_target: int = FRAME_TARGET
+    word_rate: float = ADC_WORD_RATE
     symbols: dict = field(default_factory=dict, repr=False)
 
     # derived sizes
@@ -54,7 +55,7 @@ class Stimulus:
 
     @property
     def sample_rate(self):
-        return self.word_samples * ADC_WORD_RATE
+        return self.word_samples * self.word_rate
 
     @property
     def samples_per_symbol(self):
