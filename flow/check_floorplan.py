@@ -1189,6 +1189,29 @@ def check_lane_chains(results, design, netlist, settings):
     results.report("lane_chains", problems, f"{4 * per_lane} lane chains from their own scan ports to their own scan outputs")
 
 
+def check_same_macros(results, design, reference, settings):
+    """Every lane and SRAM stands where the reference layout has it, in its orientation."""
+    problems = []
+    masters = {setting(settings, "lane_master"), setting(settings, "sram_master")}
+    kept = 0
+    for name, component in sorted(reference.components.items()):
+        if component["master"] not in masters:
+            continue
+        placed = design.components.get(name)
+        if placed is None or placed["master"] != component["master"]:
+            problems.append(f"{name} ({component['master']}) is missing")
+            continue
+        if (abs(placed["x"] - component["x"]) > 1e-6 or abs(placed["y"] - component["y"]) > 1e-6
+                or placed["orient"] != component["orient"]):
+            problems.append(f"{name} is at {placed['x']:.3f} {placed['y']:.3f} {placed['orient']}, "
+                            f"was at {component['x']:.3f} {component['y']:.3f} {component['orient']}")
+            continue
+        kept += 1
+    if kept + len(problems) == 0:
+        problems.append("the reference layout has no lane or SRAM")
+    results.report("same_macros", problems, f"{kept} lanes and SRAMs where the reference layout has them")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
@@ -1198,6 +1221,7 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR")
                         or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as macros")
+    parser.add_argument("--same-macros", help="a layout whose lanes and SRAMs must keep their places and orientations")
     args = parser.parse_args()
 
     results = Results()
@@ -1232,6 +1256,8 @@ def main():
             check_lane_chains(results, design, netlist, settings)
         check_scan_enable(results, design, netlist, settings, scan_flops)
         check_macros(results, design, netlist, settings, target)
+        if args.same_macros:
+            check_same_macros(results, design, read_def(args.same_macros), settings)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         results.report("input", [f"{type(error).__name__}: {error}"], "")
 

@@ -40,7 +40,7 @@ GRADE_LANE := $(GRADE_BUILD)/tcr_lane
 GRADE_TOP := $(GRADE_BUILD)/agung_tcr
 GRADE_RUNS := runs/1.2
 GRADE_VARS = GRADE_MAKE=1 ECO_SCRIPTS_MAKE=1 BUILD=$(GRADE_BUILD) LANE_RTL="$(GRADE_LANE_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
-  SYNTH_SETTINGS=tools/synth_1100.tcl LANE_BUILD=$(GRADE_LANE) TOP_BUILD=$(GRADE_TOP) TOP_LANE_VIEWS=$(GRADE_LANE)/views \
+  SYNTH_SETTINGS=tools/synth_1100.tcl TOP_SETTINGS=flow/grade/top_settings.tcl LANE_BUILD=$(GRADE_LANE) TOP_BUILD=$(GRADE_TOP) TOP_LANE_VIEWS=$(GRADE_LANE)/views \
   LANE_NETLIST=$(GRADE_LANE)/synth.v TOP_NETLIST=$(GRADE_TOP)/synth.v \
   LANE_SDC_FUNC=constraints/tcr_lane_1100_func.sdc LANE_SDC_SHIFT=constraints/tcr_lane_shift.sdc \
   TOP_SDC_FUNC=constraints/agung_tcr_1100_func.sdc TOP_SDC_SHIFT=constraints/agung_tcr_shift.sdc \
@@ -88,6 +88,34 @@ grade-scripts: $(GRADE_SOURCE)/applied $(GRADE_LANE)/pin_places.tcl
 release-1100:
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/tcr_lane_1100 signoff/tcr_lane_1100.toml
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/agung_tcr_1100 signoff/agung_tcr_1100.toml
+
+# The grade's floorplan check holds its lanes and SRAMs to release 1.1's places and
+# orientations, besides the top's own rules. The bad case must fail with every line
+# that its list expects.
+.PHONY: check-floorplan-1100-top check-floorplan-same-bad
+
+check-floorplan-1100-top: $(ECO_TOP)/final.def
+	$(GRADE_MAKE_CALL) check-floorplan-top FLOORPLAN_TOP_FLAGS="--same-macros $(ECO_TOP)/final.def"
+
+check-floorplan-same-bad:
+	@mkdir -p $(GRADE_BUILD)
+	@status=0; $(PYTHON) flow/check_floorplan.py --level top \
+	  --settings flow/top/settings.tcl --settings $(FLOORPLAN_CASE)/bad_top_settings.tcl \
+	  --def $(FLOORPLAN_CASE)/bad_top.def --chains $(FLOORPLAN_CASE)/bad_top_chains.txt \
+	  --lef $(FLOORPLAN_CASE)/bad_top_lane.lef --same-macros $(FLOORPLAN_CASE)/same_macros_reference.def \
+	  > $(GRADE_BUILD)/check_floorplan_same_bad.txt 2>&1 || status=$$?; \
+	grep same_macros $(GRADE_BUILD)/check_floorplan_same_bad.txt; \
+	missing=0; \
+	while IFS='|' read -r rule fragment; do \
+	  case "$$rule" in ''|'#'*) continue;; esac; \
+	  grep -F "FAIL $$rule: " $(GRADE_BUILD)/check_floorplan_same_bad.txt | grep -qF -- "$$fragment" \
+	    || { echo "bad same-macros case: no FAIL $$rule line with '$$fragment'"; missing=1; }; \
+	done < $(FLOORPLAN_CASE)/expected_same_macros_failures.txt; \
+	if grep -q '^FAIL input' $(GRADE_BUILD)/check_floorplan_same_bad.txt; then missing=1; fi; \
+	if [ $$status -ne 1 ] || [ $$missing -ne 0 ]; then \
+	  echo "bad same-macros case: exit $$status, expected 1 with the listed failures"; exit 1; \
+	fi; \
+	echo "bad same-macros case failed as expected"
 
 # Any other target of the flow or the scripts on the grade: make grade-run GRADE_TARGETS="..."
 .PHONY: grade-run

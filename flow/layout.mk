@@ -8,12 +8,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
 LANE_STAGES := 1_floorplan 2_scan_swap 3_pins 4_taps 5_pdn 6_global_place 7_scan_stitch 8_repair 9_detail_place
-LANE_COMMON := flow/lane/settings.tcl flow/lane/load.tcl
+# LANE_SETTINGS and TOP_SETTINGS name a grade's own settings, read after the levels' own.
+LANE_SETTINGS ?=
+TOP_SETTINGS ?=
+LANE_COMMON := flow/lane/settings.tcl flow/lane/load.tcl $(LANE_SETTINGS)
 
 # LANE_PIN_PLACES names a file of pin places to copy in place of the pin stage's own.
 LANE_PIN_PLACES ?=
 
-export LANE_BUILD LANE_NETLIST LANE_SDC_FUNC LANE_SDC_SHIFT PLATFORM_DIR LANE_PIN_PLACES
+export LANE_BUILD LANE_NETLIST LANE_SDC_FUNC LANE_SDC_SHIFT PLATFORM_DIR LANE_PIN_PLACES LANE_SETTINGS TOP_SETTINGS
 
 define lane_stage
 $(LANE_BUILD)/$(1).odb: $(call content,flow/lane/$(2).tcl $(3) $(LANE_COMMON))
@@ -100,7 +103,7 @@ TOP_SDC_FUNC ?= constraints/agung_tcr_func.sdc
 TOP_SDC_SHIFT ?= constraints/agung_tcr_shift.sdc
 TOP_LANE_VIEWS ?= $(LANE_BUILD)/views
 TOP_STAGES := 1_floorplan 2_scan_swap 3_pins 4_macros 5_taps 6_pdn 7_global_place 8_scan_stitch 9_repair 10_detail_place
-TOP_COMMON := flow/top/settings.tcl flow/top/load.tcl $(TOP_LANE_VIEWS)/tcr_lane.lef $(TOP_LANE_VIEWS)/tcr_lane_SS.lib
+TOP_COMMON := flow/top/settings.tcl flow/top/load.tcl $(TOP_SETTINGS) $(TOP_LANE_VIEWS)/tcr_lane.lef $(TOP_LANE_VIEWS)/tcr_lane_SS.lib
 
 export TOP_BUILD TOP_NETLIST TOP_SDC_FUNC TOP_SDC_SHIFT TOP_LANE_VIEWS
 
@@ -137,7 +140,7 @@ top-clean-layout:
 check-floorplan-top: $(TOP_BUILD)/10_detail_place.odb
 	$(PYTHON) flow/check_floorplan.py --level top --settings flow/top/settings.tcl \
 	  --def $(TOP_BUILD)/10_detail_place.def --chains $(TOP_BUILD)/chains.txt \
-	  --lef $(TOP_LANE_VIEWS)/tcr_lane.lef
+	  --lef $(TOP_LANE_VIEWS)/tcr_lane.lef $(FLOORPLAN_TOP_FLAGS)
 
 # The bad top case must fail, with every FAIL line that its list expects and no unreadable input.
 check-floorplan-top-bad:

@@ -128,3 +128,8 @@ proc report_clock_trees {report_dir prefix} {
   close $out
   set ::clock_tree_built $built
 }
+
+# A grade of its own may change these settings (LANE_SETTINGS names its file).
+if {[info exists ::env(LANE_SETTINGS)] && $::env(LANE_SETTINGS) ne ""} {
+  source $::env(LANE_SETTINGS)
+}

@@ -79,3 +79,8 @@ set port_buffer_cell BUFx3_ASAP7_75t_L
 set setup_margin 0.0
 set slew_margin 10
 set cap_margin 10
+
+# A grade of its own may change these settings (LANE_SETTINGS names its file).
+if {[info exists ::env(LANE_SETTINGS)] && $::env(LANE_SETTINGS) ne ""} {
+  source $::env(LANE_SETTINGS)
+}

@@ -251,3 +251,8 @@ proc clock_line {clock scene kind times} {
   return [format "%-10s %-10s %-9s %6d %9.1f %9.1f %9.1f %9.1f" $clock $scene $kind [llength $times] \
     $low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]]
 }
+
+# A grade of its own may change these settings (TOP_SETTINGS names its file).
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+  source $::env(TOP_SETTINGS)
+}

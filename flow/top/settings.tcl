@@ -130,3 +130,8 @@ set slew_margin 10
 set cap_margin 10
 set async_ports {rst_core_n rst_adc0_n rst_adc1_n rst_adc2_n rst_adc3_n}
 set scan_enable_max_fanout 80
+
+# A grade of its own may change these settings (TOP_SETTINGS names its file).
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+  source $::env(TOP_SETTINGS)
+}
