@@ -118,25 +118,38 @@ early-top: $(BUILD)/agung_tcr/synth.v
 	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr.toml --early $<
 
 # Every step's failure fails the run. Sign-off's verdicts OPEN and PARTIAL exit 0.
-ci: function function-eco cells lane-place equiv-lane early-lane early-top \
-    check-floorplan-lane check-floorplan-bad
+ci: function function-eco function-1100-signoff cells lane-place equiv-lane early-lane early-top \
+    check-floorplan-lane check-floorplan-bad check-floorplan-same-bad
 
-# Whole rebuild and sign-off of both levels: the lane to GDS and its views, the top
-# on them to GDS, the sign-off command on each level (the lane first, whose run the
-# top's levels check reads), the project's own measurements and scan simulations,
-# and the hand-off views. Run it as make -k signoff, so that one miss hides no other,
-# and with SIGNOFF_FLAGS=--record to write the runs' figures to runs/signoff.csv.
-# The project's own scripts read both levels' runs, so they start after the top's
-# run, one after another because some share a work folder (measure includes flat
-# timing). With -j 2 the lane's run and the top's layout go side by side.
+# Whole rebuild and sign-off of every release: each level's layout to GDS and its
+# views (release 1.0, its ECO as release 1.1, and the 1,100 MHz grade), the sign-off
+# command on each level (a lane first, whose run its top's levels check reads), the
+# project's own measurements and scan simulations, and the hand-off views. Run it as
+# make -k signoff, so that one miss hides no other, and with SIGNOFF_FLAGS=--record to
+# write the runs' figures to runs/signoff.csv.
+#
+# The layouts take minutes and are built first, one release after the other, since
+# each later one starts from the one before. The sign-off runs take hours, and the
+# three releases' runs go side by side, SIGNOFF_JOBS at a time, each on THREADS
+# threads. The project's scripts follow, one release at a time, since the power runs
+# of each already go several side by side.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 3
+
+.PHONY: layouts scripts-1.0
+
+layouts: lane-back top-back eco eco-lane-back eco-top grade-top
+
+scripts-1.0:
+	$(MAKE) -k -j 1 measure scan-sim-lane scan-sim-top handoff hold-record
 
 signoff:
 	@status=0; \
-	$(MAKE) -k signoff-top || status=1; \
-	$(MAKE) -k -j 1 measure scan-sim-lane scan-sim-top handoff hold-record || status=1; \
-	$(MAKE) -k signoff-eco-top || status=1; \
+	$(MAKE) -k layouts || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-top signoff-eco-top signoff-1100-top || status=1; \
+	$(MAKE) -k scripts-1.0 || status=1; \
 	$(MAKE) -k eco-scripts || status=1; \
+	$(MAKE) -k grade-scripts || status=1; \
 	exit $$status
 
 signoff-lane: lane-back
@@ -147,7 +160,7 @@ signoff-top: top-back signoff-lane
 
 # The release bars on the build that make signoff left, each level into a folder of
 # its own, so that the top's levels check still reads the lane's whole run.
-release: release-lane release-top release-eco
+release: release-lane release-top release-eco release-1100
 
 release-lane:
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/tcr_lane signoff/tcr_lane.toml

@@ -81,7 +81,7 @@ signoff-1100-top: grade-top $(ECO_TOP)/final.def signoff-1100-lane
 # The project's scripts on the grade, with their tables in runs/1.2
 GRADE_SCRIPTS ?= measure scan-sim-lane scan-sim-top handoff hold-record
 
-grade-scripts: $(GRADE_SOURCE)/applied $(GRADE_LANE)/pin_places.tcl
+grade-scripts: $(GRADE_SOURCE)/applied $(GRADE_LANE)/pin_places.tcl check-floorplan-1100-top
 	@mkdir -p $(GRADE_RUNS)
 	$(GRADE_MAKE_CALL) -k -j 1 $(GRADE_SCRIPTS)
 

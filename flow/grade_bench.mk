@@ -3,7 +3,7 @@
 GRADE_CORE_PS := $(shell $(PYTHON) -c 'print(round($(GRADE_CORE_NS) * 1000))')
 GRADE_ADC_PS := $(shell $(PYTHON) -c 'print(round($(GRADE_ADC_NS) * 1000))')
 
-.PHONY: cases-1100 grade-bench grade-latency function-1100
+.PHONY: cases-1100 grade-bench grade-latency function-1100 function-1100-signoff
 
 cases-1100:
 	$(PYTHON) model/gen_cases.py --jobs $(THREADS) --core-ps $(GRADE_CORE_PS) --adc-ps $(GRADE_ADC_PS) --out $(GRADE_CASES)
@@ -25,6 +25,10 @@ $(GRADE_SOURCE)/tests/latency/run.sh: $(GRADE_SOURCE)/applied tests/latency/run.
 grade-latency: $(GRADE_SOURCE)/tests/latency/run.sh
 	LATENCY_BUILD_DIR=$(abspath $(GRADE_BUILD)/latency) CASE_ROOT=$(abspath $(GRADE_CASES)) bash $<
 
-function-1100: grade-bench
+function-1100: grade-bench function-1100-signoff
+
+# CI's checks of the grade: the sign-off command's lock, design and bench checks of
+# both configurations, on the grade's copy
+function-1100-signoff: $(GRADE_SOURCE)/applied
 	$(SIGNOFF) run -j $(THREADS) signoff/tcr_lane_1100.toml --only lock,design,bench --out $(BUILD)/signoff/function_tcr_lane_1100
 	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr_1100.toml --only lock,design,bench --out $(BUILD)/signoff/function_agung_tcr_1100
