@@ -43,16 +43,21 @@ set_input_delay -clock clk_adc -max 1050 $adc_inputs
 set_input_delay -clock clk_adc -min 110 $adc_inputs
 
 # core ports to the top
-# Both sides register at the pin, so the top's half of each path is a clock-to-output, a
-# route across the channel and the skew between the two trees (about 250 ps at SS). We give
-# the outside half the period. The minimum is a top register's fastest clock-to-output.
+# The top's side of each path is physical time, so it keeps release 1.1's 500 ps, not half
+# the grade's period. Flat timing of the grade shows the top using at most 462 ps before
+# the lane's inputs and 405 ps after its outputs, but 561 ps after ted_error, which the
+# top sums over the four lanes before its first register. ted_error therefore leaves the
+# top 600 ps. The minimum is a top register's fastest clock-to-output.
 set core_clock [at_mean_arrival clk_core]
 set core_inputs [get_ports {ctl_* lane_enable[*]}]
-set core_outputs [get_ports {smp_* ted_* lane_blocks[*] lane_status[*]}]
-set_input_delay {*}$core_clock -max 455 $core_inputs
+set core_outputs [get_ports {smp_* lane_blocks[*] lane_status[*]}]
+set error_outputs [get_ports {ted_*}]
+set_input_delay {*}$core_clock -max 500 $core_inputs
 set_input_delay {*}$core_clock -min 20 $core_inputs
-set_output_delay {*}$core_clock -max 455 $core_outputs
+set_output_delay {*}$core_clock -max 500 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+set_output_delay {*}$core_clock -max 600 $error_outputs
+set_output_delay {*}$core_clock -min 0 $error_outputs
 
 # scan chain ends
 # scan_en holds the chains, so the scan inputs reach no register and the scan outputs

@@ -12,6 +12,12 @@ rows that rest on layout are covered by the whole sign-off of both levels in
 run signoff-001 (release 1.0) and by the ECO sign-off runs of release 1.1
 (``runs/eco-001-lane-resets.rst``).
 
+The section of the plan on the 1,100 MHz grade (release 1.2) was reviewed
+before its limits were fixed (G1 to G4), and the grade's plan of closure
+(``runs/grade-001-plan.rst``) was reviewed again for faults at limits, mode
+changes and budgets (G5 to G11). Those rows are covered by the grade's
+sign-off runs (``runs/grade-002-implementation.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -245,3 +251,100 @@ run signoff-001 (release 1.0) and by the ECO sign-off runs of release 1.1
        rst_adcN_n alone while running).
      - ``reset_stale`` (lane 0's ADC reset four words after its marker),
        which fails on release 1.0.
+   * - G1
+     - The grade's first limits scaled the configuration, status and
+       equalizer budgets with the period, to 455 and 318 ps, although the
+       requirements give them in time. A path of 550 ps from the framer to
+       ``eq_data`` then passed with 13.7 ps to spare while it missed the
+       requirement's 350 ps budget by 18.3 ps.
+     - serious
+     - Every port budget of the top keeps release 1.1's figure, the ADC
+       window of 0.15 to 1.00 ns included. The block's own share of each
+       port path shrinks by the whole 91 ps.
+     - The grade's ``timing`` group at both levels, port paths included.
+   * - G2
+     - Release 1.1's cases were made at 1,000 and 2,133 ps. Played at 909 ps
+       they give 4,091 symbols per 1,000 cycles against 4,500, and the
+       bench's period match for clk_adc fails. Grade cases in the same folder
+       would have overflowed release 1.1's FIFOs.
+     - serious
+     - The case generator takes both periods. The grade's cases go to
+       ``tests/cases/grade_1100``, the grade's run list is release 1.1's
+       pointed there, and release 1.1's cases regenerate unchanged.
+     - The grade's ``bench``, ``gatesim`` and ``goals`` (symbol rate margin),
+       and ``signoff lock``.
+   * - G3
+     - The ADC rate was stated as 8.25 GS/s, the figure for P = 8. At P = 10
+       a word holds 20 samples, so the rate is 10.3 GS/s.
+     - minor
+     - Corrected in the specification.
+     - None needed.
+   * - G4
+     - The plan implied two or three spare stages in each loop. The
+       release measures 13 of 14 and 15 of 16 cycles, so an RTL fix may add
+       one stage to each loop at most.
+     - minor
+     - Stated in the grade's plan. The grade needed no RTL change.
+     - ``tests/latency`` on the grade's RTL and cases (``make
+       grade-latency``).
+   * - G5
+     - The grade's design files pointed every run at a case folder that did
+       not exist yet, so ``make grade-source`` stopped on a clean checkout,
+       and copied release 1.1 cases would have failed the period match.
+     - serious
+     - The grade's cases are generated and committed with their generator
+       (``make cases-1100``).
+     - ``make function-1100`` (in CI, the sign-off command's bench of both
+       grade configurations).
+   * - G6
+     - The lane's outside budget was scaled to 455 ps, half the grade's
+       period. The top's side is physical time, and on ``smp_frame`` it
+       already took 522 ps on release 1.1's layout. A grade lane that used
+       its whole budget would leave that flat path 67 ps short.
+     - serious
+     - The budgets are split from the grade's flat paths: 500 ps for the
+       outside at every port, as in release 1.1, and 600 ps after
+       ``ted_error``, which the top sums before a register
+       (``runs/grade-001-plan.rst``, The lane's own port budgets).
+     - The lane's ``sdc`` and ``timing`` checks and flat timing at SS
+       (``make grade-scripts``).
+   * - G7
+     - The power measurements read the windows of release 1.1's cases at
+       1,000 ps a cycle. At 909 ps the workload window's end lies about 2 us
+       after the run ends, so the idle ratio would be wrong or fail.
+     - serious
+     - The grade passes its case folder and core period to the power
+       measurement.
+     - ``measure-power`` in ``make grade-scripts``.
+   * - G8
+     - The grade reused release 1.1's shift constraints, whose reset bound
+       of 1,000 ps says that it keeps the functional bound. At the grade that
+       is 909 ps.
+     - minor
+     - The grade has shift constraints of its own with 909 ps.
+     - The grade's ``sdc`` and ``constrained`` checks.
+   * - G9
+     - The plan blamed the ``cfg_valid`` path's miss partly on its flop
+       being clocked 61 ps before the mean arrival. That mean was flat
+       timing's over all clk_core sinks, the lanes' included. The top's own
+       sign-off reads the flop within 1 ps of its mean, and the path at -51.1
+       ps.
+     - minor
+     - Restated in the plan. Useful skew could give at most the port skew
+       bar of 45.45 ps anyway.
+     - The grade's ``timing`` group at the top.
+   * - G10
+     - An RTL stage in the interpolator, the detector, the loop filter or the
+       estimator would leave a loop without its spare cycle and change the
+       reference model's streams.
+     - minor
+     - Only a feed-forward stage (the derotator's data path, say) could be
+       added. None was needed.
+     - ``tests/latency`` (``make grade-latency``).
+   * - G11
+     - The plan said that the ADC period grows by 194 ps (it shrinks), and
+       gave a slack as the lane's inside budget. Its class table carried no
+       generator line.
+     - minor
+     - Corrected. The table says which script wrote it.
+     - None needed.

@@ -25,7 +25,9 @@ $(GRADE_SOURCE)/applied: $(call content,$(ECO_SOURCE)/applied $(GRADE_PATCHES) f
 	$(PYTHON) flow/grade/design_grade.py --from $(ECO_SOURCE) --to $(GRADE_SOURCE) --core-ns $(GRADE_CORE_NS) \
 	  --adc-ns $(GRADE_ADC_NS) --case-root $(GRADE_CASES) \
 	  --sdc constraints/agung_tcr_func.sdc=constraints/agung_tcr_1100_func.sdc \
-	  --sdc constraints/tcr_lane_func.sdc=constraints/tcr_lane_1100_func.sdc design.json designs/tcr_lane.json
+	  --sdc constraints/tcr_lane_func.sdc=constraints/tcr_lane_1100_func.sdc \
+	  --sdc constraints/agung_tcr_shift.sdc=constraints/agung_tcr_1100_shift.sdc \
+	  --sdc constraints/tcr_lane_shift.sdc=constraints/tcr_lane_1100_shift.sdc design.json designs/tcr_lane.json
 	@cd $(GRADE_SOURCE) && find . -type f ! -name applied | LC_ALL=C sort | xargs sha1sum > applied
 
 .PHONY: grade-source
@@ -42,14 +44,15 @@ GRADE_RUNS := runs/1.2
 GRADE_VARS = GRADE_MAKE=1 ECO_SCRIPTS_MAKE=1 BUILD=$(GRADE_BUILD) LANE_RTL="$(GRADE_LANE_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
   SYNTH_SETTINGS=tools/synth_1100.tcl TOP_SETTINGS=flow/grade/top_settings.tcl LANE_BUILD=$(GRADE_LANE) TOP_BUILD=$(GRADE_TOP) TOP_LANE_VIEWS=$(GRADE_LANE)/views \
   LANE_NETLIST=$(GRADE_LANE)/synth.v TOP_NETLIST=$(GRADE_TOP)/synth.v \
-  LANE_SDC_FUNC=constraints/tcr_lane_1100_func.sdc LANE_SDC_SHIFT=constraints/tcr_lane_shift.sdc \
-  TOP_SDC_FUNC=constraints/agung_tcr_1100_func.sdc TOP_SDC_SHIFT=constraints/agung_tcr_shift.sdc \
+  LANE_SDC_FUNC=constraints/tcr_lane_1100_func.sdc LANE_SDC_SHIFT=constraints/tcr_lane_1100_shift.sdc \
+  TOP_SDC_FUNC=constraints/agung_tcr_1100_func.sdc TOP_SDC_SHIFT=constraints/agung_tcr_1100_shift.sdc \
   RUNS_DIR=$(GRADE_RUNS) SIGNOFF_CONFIG_SUFFIX=_1100 \
   MEASURE_BUILD=$(GRADE_BUILD)/measure MEASURE_LANE_DEF=$(GRADE_LANE)/final.def MEASURE_LANE_SPEF=$(GRADE_LANE)/final.spef \
   MEASURE_LANE_LEF=$(GRADE_LANE)/views/tcr_lane.lef MEASURE_TOP_DEF=$(GRADE_TOP)/final.def MEASURE_TOP_SPEF=$(GRADE_TOP)/final.spef \
   MEASURE_LANE_PLACED_DEF=$(GRADE_LANE)/9_detail_place.def MEASURE_LANE_SIGNOFF=$(BUILD)/signoff/tcr_lane_1100 \
   MEASURE_TOP_SIGNOFF=$(BUILD)/signoff/agung_tcr_1100 SCAN_SIM_DIR=$(GRADE_BUILD)/scansim \
   HOLD_RECORD_BUILD=$(GRADE_BUILD)/hold_record HANDOFF=$(GRADE_BUILD)/handoff \
+  MEASURE_POWER_CASES=$(GRADE_CASES) MEASURE_POWER_PERIOD_NS=$(GRADE_CORE_NS) \
   HOLD_LANE_CTS_DB=$(GRADE_LANE)/10_cts.odb HOLD_LANE_REPAIR_DEF=$(GRADE_LANE)/11_cts_repair.def \
   HOLD_TOP_CTS_DB=$(GRADE_TOP)/11_cts.odb HOLD_TOP_REPAIR_DEF=$(GRADE_TOP)/12_cts_repair.def
 GRADE_MAKE_CALL = $(MAKE) --no-print-directory $(GRADE_VARS) LANE_PIN_PLACES=$(GRADE_LANE)/pin_places.tcl
@@ -128,8 +131,8 @@ endif
 GRADE_PLAN := $(GRADE_BUILD)/plan
 GRADE_PATHS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_TIMER="$(MEASURE_TIMER)" OPENROAD="$(OPENROAD)" \
   MEASURE_THREADS=$(THREADS) MEASURE_LANE_INSTANCES="$(MEASURE_LANE_INSTANCES)" \
-  LANE_SDC_FUNC=constraints/tcr_lane_1100_func.sdc LANE_SDC_SHIFT=constraints/tcr_lane_shift.sdc \
-  TOP_SDC_FUNC=constraints/agung_tcr_1100_func.sdc TOP_SDC_SHIFT=constraints/agung_tcr_shift.sdc
+  LANE_SDC_FUNC=constraints/tcr_lane_1100_func.sdc LANE_SDC_SHIFT=constraints/tcr_lane_1100_shift.sdc \
+  TOP_SDC_FUNC=constraints/agung_tcr_1100_func.sdc TOP_SDC_SHIFT=constraints/agung_tcr_1100_shift.sdc
 
 .PHONY: grade-plan-paths
 grade-plan-paths: export PATHS_SLACK_MAX = 300

@@ -133,7 +133,7 @@ measure-power-lanes:
 	  for run in idle workload; do \
 	    name=tcr_lane_$${lane}_$$run; \
 	    rm -rf $(MEASURE_POWER)/$$name; \
-	    $(PYTHON) flow/measure/power.py config --include signoff/tcr_lane$(SIGNOFF_CONFIG_SUFFIX).toml --name $$name --run $$run \
+	    $(PYTHON) flow/measure/power.py config --include signoff/tcr_lane$(SIGNOFF_CONFIG_SUFFIX).toml --name $$name --run $$run $(MEASURE_POWER_CASE_ARGS) \
 	      --instance dut.$$lane --out $(MEASURE_POWER)/$$name.toml || exit 2; \
 	  done; \
 	done

@@ -371,6 +371,11 @@ measure-ir:
 # level with the window of each run taken from its case files.
 MEASURE_POWER := $(MEASURE_BUILD)/power
 MEASURE_POWER_LEVELS := tcr_lane agung_tcr
+# A grade at other clocks gives its case folder and core period, from which the
+# windows are taken.
+MEASURE_POWER_CASES ?= tests/cases
+MEASURE_POWER_PERIOD_NS ?= 1.0
+MEASURE_POWER_CASE_ARGS = --cases $(MEASURE_POWER_CASES) --period-ns $(MEASURE_POWER_PERIOD_NS)
 # Each power run is a sign-off run of its own, and several go side by side.
 MEASURE_POWER_JOBS ?= 5
 
@@ -379,7 +384,7 @@ measure-power:
 	@for level in $(MEASURE_POWER_LEVELS); do \
 	  for run in idle workload; do \
 	    $(PYTHON) flow/measure/power.py config --include signoff/$${level}$(SIGNOFF_CONFIG_SUFFIX).toml --name $${level}_$$run \
-	      --run $$run --out $(MEASURE_POWER)/$${level}_$$run.toml || exit 2; \
+	      --run $$run $(MEASURE_POWER_CASE_ARGS) --out $(MEASURE_POWER)/$${level}_$$run.toml || exit 2; \
 	  done; \
 	done
 	@printf '%s\n' $(foreach level,$(MEASURE_POWER_LEVELS),$(level)_idle $(level)_workload) $(MEASURE_POWER_LANE_RUNS) \

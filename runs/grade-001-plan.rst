@@ -40,10 +40,11 @@ class                      failing   worst ps   fix chosen
 ========================== ========= ========== ============================================================
 ports (cfg_valid to the    15        -75.0      Synthesis at 909 ps, then repair at the grade. The path
 configuration decoder)                          holds three hold buffers (116 ps at SS) on the input's shared
-                                                segment, placed when setup had 91 ps more, and its capture
-                                                flop is clocked 61 ps before the mean arrival that the
-                                                port budget counts from. The budget itself is the
-                                                specification's 500 ps and stays.
+                                                segment, placed when setup had 91 ps more. The top's own
+                                                sign-off reads this path at -51.1 ps (its flop within 1 ps
+                                                of the mean arrival); flat timing adds the lanes' sinks to
+                                                the mean. The budget is the specification's 500 ps and
+                                                stays.
 top u_derotator            115       -68.7      Synthesis at 909 ps (complex multiply and rounding, 23
                                                 stages), SLVT in repair.
 top u_phase_est            108       -67.3      As the derotator.
@@ -54,11 +55,10 @@ lane u_ted                 64        -55.0      Synthesis at 909 ps.
 top u_ring_control         12        -43.2      Synthesis at 909 ps.
 SRAM pins (deskew to       2         -25.3      Synthesis and repair; the SRAM's typical-only view carries
 the ring's read enable)                         a 10% derate that stays.
-top-lane boundary          0         +157.6     None. The lane's port budgets stay at half the period
-                                                (455 ps each way), which leaves 136.5 ps inside the lane.
+top-lane boundary          0         +157.6     A new split of the lane's port budgets (below).
 synchronizers              0         +288.5     None.
-ADC capture, shift         0         over 300   None: the ADC window is given in time and the ADC period
-                                                grows by 194 ps.
+ADC capture, shift         0         over 300   None. The ADC window is given in time, and after its 1.00 ns
+                                                maximum the data keeps 939 ps of the 1,939 ps period.
 ========================== ========= ========== ============================================================
 
 Every failing class is arithmetic depth inside a unit, 14 to 34 cells deep,
@@ -75,10 +75,44 @@ held back, in that order, for classes that the first two leave open.
 The lane's own port budgets
 ---------------------------
 
-At release 1.0 the lane gave the outside half the period at each port. Flat
-at the grade, the worst path across the boundary has 157.6 ps to spare (lane to
-top), and none from the top into the lane is within 300 ps. With 455 ps
-outside, the lane keeps 136.5 ps inside on its worst port path (a FIFO count
-to ``lane_blocks``) at release 1.1. Half the period each way therefore stays
-the split (``constraints/tcr_lane_1100_func.sdc``), and no boundary path
-needs a new share.
+The first split gave the outside half the grade's period (455 ps) at every lane
+port, as release 1.0 gave half of 1,000 ps. The plan's review found that wrong:
+the top's side of a boundary path is physical time (a clock-to-output, a route
+across the channel, tree skew and, on some ports, logic), so it does not shrink
+with the period. We therefore split the budgets from the flat paths of the
+grade's own layout (run grade-002, ``flow/grade/boundary.tcl``). For each lane
+port the time that the top uses is the lane's budget plus the lane's slack at
+the port minus the flat slack through the lane's pin.
+
+====================== ================== ============================== ===============
+ports                  top's side, worst  lane's budget for the outside  lane keeps
+====================== ================== ============================== ===============
+``ctl_*``,             462 ps             500 ps, as in release 1.1      381.7 ps
+``lane_enable``
+``smp_*``,             405 ps             500 ps, as in release 1.1      381.7 ps
+``lane_blocks``,
+``lane_status``
+``ted_error``,         561 ps             600 ps                         281.7 ps
+``ted_valid``
+====================== ================== ============================== ===============
+
+``ted_error`` goes into the top's sum over the four lanes before any register,
+so the top takes more of its path. Release 1.1's lane meets the new split
+with 91.5 ps to spare at its worst port (``make grade-plan-paths`` after the
+change), and the grade's own lane with 121.7 ps on ``ted_error``.
+
+Review
+------
+
+The plan was reviewed once, against the requirements and both grades' limits,
+for faults at limits, mode changes and budgets. Its findings and their fixes are
+rows G5 to G11 of the design review page. In short: the grade had no cases of
+its own yet (fixed by the case generator's periods, run grade-002's bench);
+the lane's outside budget had been scaled with the period (fixed above); the
+power measurements would have read release 1.1's case windows at 1,000 ps
+(fixed by the case folder and period that the grade passes to them); the
+shift constraints kept a reset bound of 1,000 ps (the grade has its own at
+909 ps); the ``cfg_valid`` diagnosis had read the flat mean (restated above);
+an added RTL stage would leave neither loop its spare cycle, so the RTL lever
+could take only a feed-forward stage; and this record had said that the ADC
+period grows.

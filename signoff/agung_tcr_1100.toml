@@ -22,7 +22,7 @@ sdc = ["constraints/agung_tcr_1100_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/agung_tcr_shift.sdc"]
+sdc = ["constraints/agung_tcr_1100_shift.sdc"]
 
 [[corner]]
 name = "SS"

@@ -21,7 +21,7 @@ sdc = ["constraints/tcr_lane_1100_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tcr_lane_shift.sdc"]
+sdc = ["constraints/tcr_lane_1100_shift.sdc"]
 
 [[corner]]
 name = "SS"
@@ -51,15 +51,22 @@ modes = ["func"]
 input_ns = [0.11, 1.05]
 against = "pin"
 
+# The top's side of each path is physical time and keeps release 1.1's 500 ps, but for
+# ted_error, which the top sums before its first register (constraints/tcr_lane_1100_func.sdc).
 [[timing.port]]
 name = ["ctl_*", "lane_enable*"]
 modes = ["func"]
-input_ns = [0.02, 0.455]
+input_ns = [0.02, 0.5]
 
 [[timing.port]]
-name = ["smp_*", "ted_*", "lane_blocks*", "lane_status*"]
+name = ["smp_*", "lane_blocks*", "lane_status*"]
 modes = ["func"]
-output_ns = [0.0, 0.455]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ted_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
