@@ -92,6 +92,20 @@ release-1100:
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/tcr_lane_1100 signoff/tcr_lane_1100.toml
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/agung_tcr_1100 signoff/agung_tcr_1100.toml
 
+# The split of the lane's port budgets: the time that the grade's top takes on each
+# side of every lane port, from the lane's slacks and the flat ones through its pins
+.PHONY: grade-boundary
+grade-boundary: export MEASURE_MODES = func
+grade-boundary:
+	@mkdir -p $(GRADE_PLAN) $(GRADE_RUNS)
+	$(GRADE_PATHS_ENV) MEASURE_LANE_DEF=$(GRADE_LANE)/final.def MEASURE_LANE_SPEF=$(GRADE_LANE)/final.spef \
+	  flow/grade/paths.sh lane SS $(GRADE_PLAN)/boundary_lane.csv boundary
+	$(GRADE_PATHS_ENV) MEASURE_LANE_DEF=$(GRADE_LANE)/final.def MEASURE_LANE_SPEF=$(GRADE_LANE)/final.spef \
+	  MEASURE_TOP_DEF=$(GRADE_TOP)/final.def MEASURE_TOP_SPEF=$(GRADE_TOP)/final.spef MEASURE_LANE_LEF=$(GRADE_LANE)/views/tcr_lane.lef \
+	  flow/grade/paths.sh top SS $(GRADE_PLAN)/boundary_flat.csv boundary
+	$(PYTHON) flow/grade/boundary_split.py --lane $(GRADE_PLAN)/boundary_lane.csv --flat $(GRADE_PLAN)/boundary_flat.csv \
+	  --budget 'ted_*=600' --budget '*=500' --out $(GRADE_RUNS)/boundary-split.csv
+
 # The grade's floorplan check holds its lanes and SRAMs to release 1.1's places and
 # orientations, besides the top's own rules. The bad case must fail with every line
 # that its list expects.

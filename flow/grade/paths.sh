@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Failing setup endpoints of a level at one corner, in both modes, into OUT.csv
-# Usage: paths.sh LEVEL CORNER OUT   (levels lane and top; MEASURE_* as for flow/measure)
+# A timing script of flow/grade on one level and corner: the failing setup endpoints
+# (failing_paths, the default) or the lane ports' slacks (boundary), into OUT.csv
+# Usage: paths.sh LEVEL CORNER OUT [SCRIPT]   (levels lane and top; MEASURE_* as for flow/measure)
 set -u
 level=$1
 corner=$2
 out=$3
+script=${4:-failing_paths}
 here=$(dirname "$0")
 work=$(dirname "$out")/work_$(basename "$out" .csv)
 
@@ -31,7 +33,7 @@ fi
 MEASURE_LEVEL=$level MEASURE_CORNER=$corner MEASURE_OUT=$out \
   MEASURE_LANE_NETLIST=$work/lane.v MEASURE_TOP_NETLIST=$work/top.v \
   MEASURE_SDC_FUNC=$sdc_func MEASURE_SDC_SHIFT=$sdc_shift \
-  $MEASURE_TIMER -exit "$here/failing_paths.tcl" > "$work/paths.log" 2>&1
+  $MEASURE_TIMER -exit "$here/$script.tcl" > "$work/paths.log" 2>&1
 status=$?
-grep -E '^paths |^FAIL' "$work/paths.log"
+grep -E '^(paths|boundary) |^FAIL' "$work/paths.log"
 [ $status -eq 0 ] || { echo "FAIL: the timing session exited $status, see $work/paths.log"; exit 1; }
