@@ -695,6 +695,66 @@ module                  cells   registers   share of its level
 total                   103,180
 ======================= ======= =========== =======================
 
+The 1,100 MHz grade
+-------------------
+
+Release 1.2 is a speed grade of release 1.1 for an ADC at 10.3 GS/s. Every
+functional clock runs 10% faster, and the two keep release 1.1's ratio, so the
+design does the same work in each core cycle and the RTL is release 1.1's.
+The grade is a drop-in for release 1.1: the outlines of the top and the lane,
+every pin and the four SRAMs stay where they are, and both levels are laid out
+again inside them.
+
+============ ========== =================== ========================================
+clock        period     uncertainty         note
+                        (setup, hold)
+============ ========== =================== ========================================
+clk_core     0.909 ns   27.3 ps, 10 ps      1.1 GHz
+clk_adc0..3  1.939 ns   58.2 ps, 10 ps      515.6 MHz, 20 samples a word at P = 10
+clk_test     10 ns      300 ps, 10 ps       unchanged
+============ ========== =================== ========================================
+
+At P = 10 an ADC word of 20 samples arrives every 1.939 ns, which is 10.3
+GS/s a lane, and the symbol rate is 0.495 GBd for each sample of P, 4.95 GBd
+per polarization. In core cycles nothing changes: a lane delivers 0.9376
+blocks a cycle and the sustained output target stays at 450P symbols per
+1,000 cycles (4,500 at P = 10). The bench figure at the grade's clocks is
+4,500.5 by the clock ratio alone, so the grade's workload reads 4,501.
+
+Limits that the requirements give in picoseconds stay in picoseconds: 10 ps
+of hold uncertainty, the insertion and skew limits of the clock trees, and the
+hold margin. Limits given as a share stay shares: setup uncertainty at 3% of
+each period, hold buffers under 8% of cell area, SLVT at most 28% of cells,
+the IR drop, the idle ratio, the lane's 58% utilization. Loop latencies count
+cycles and stay at 14 and 16.
+
+The top's port budgets are given in time, so they are release 1.1's: the ADC
+window of 0.15 to 1.00 ns against the clk_adcN pin, 500 ps for the
+configuration and status streams, 350 ps for the equalizer. The block's own
+share of each port path therefore shrinks by the whole 91 ps, and by 194 ps
+on the ADC inputs, where setup keeps 939 ps after the 1.00 ns maximum.
+
+The lane's own port budgets come from the grade's flat paths. The top's side
+of a boundary path is physical time (a clock-to-output, a route across the
+channel, tree skew, and logic on some ports), so it does not shrink with the
+period. Flat timing of the grade shows the top using at most 484 ps before any
+lane input and 391 ps after any lane output but one. The top sums the four
+``ted_error`` buses before its first register, which takes 554 ps.
+
+============================================ ============ ============ ===============
+lane ports                                   direction    outside      inside, setup
+============================================ ============ ============ ===============
+``ctl_*``, ``lane_enable``                   in           500 ps       381.7 ps
+``smp_*``, ``lane_blocks``, ``lane_status``  out          500 ps       381.7 ps
+``ted_error``, ``ted_valid``                 out          600 ps       281.7 ps
+``adc_data``, ``adc_frame``                  in           110 to 1050  against the pin
+                                                          ps
+============================================ ============ ============ ===============
+
+Crossing bounds, which are one clk_core period, and the reset bounds follow
+the period to 909 ps. The grade's plan of closure and its review are in
+``runs/grade-001-plan.rst``.
+
 References
 ----------
 
