@@ -342,6 +342,36 @@ foreach lane {0 1 2 3} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# The last legalization can move a leg's buffers away from where its trial
+# stood. Where test_leg_limit is set, a leg that ends beyond it is chosen again
+# alone, each chain judged after its own legalization.
+if {$test_leg_limit ne ""} {
+  foreach lane {0 1 2 3} {
+    set offset [lindex [test_leg_offsets] $lane]
+    if {abs($offset) <= $test_leg_limit} {
+      continue
+    }
+    set kept [list $offset [lindex [dict get $best $lane] 1]]
+    puts [format "test leg lane %d: %.1f ps after legalization, chosen again" $lane $offset]
+    for {set length 1} {$length <= $test_leg_max_buffers && abs([lindex $kept 0]) > $test_leg_limit} {incr length} {
+      foreach master $clock_buffers {
+        set chain [concat [lrepeat [expr {$length - 1}] $test_leg_buffer] $master]
+        set_test_leg $lane $chain
+        detailed_placement
+        estimate_parasitics -placement
+        set offset [lindex [test_leg_offsets] $lane]
+        if {abs($offset) < abs([lindex $kept 0])} {
+          set kept [list $offset $chain]
+        }
+      }
+    }
+    dict set best $lane $kept
+    set_test_leg $lane [lindex $kept 1]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 foreach lane {0 1 2 3} offset [test_leg_offsets] {
   set chain [lindex [dict get $best $lane] 1]
   set line [format "%-8d %-40s %10.1f" $lane [join [lmap master $chain {string map {_ASAP7_75t_L ""} $master}] ,] $offset]

@@ -25,3 +25,9 @@ close $drc
 puts "route: $violations violations after detailed routing"
 
 write_stage 14_detail_route
+
+# A grade that sets hold_trim_setup takes out hold buffers that routing left idle.
+if {$hold_trim_setup ne ""} {
+  source flow/top/hold_trim.tcl
+  write_stage 14_detail_route
+}

@@ -25,6 +25,13 @@ set gate_names {u_loop_gate g_line\[0\].u_line_gate g_line\[1\].u_line_gate g_li
 # corners.
 set test_leg_buffer BUFx6f_ASAP7_75t_L
 set test_leg_max_buffers 8
+# A grade may bound the offset that a leg keeps after the last legalization (ps).
+set test_leg_limit {}
+
+# A grade may take out hold buffers after routing, on paths with less setup slack
+# than this at SS (ps), where their delay fits in the hold slack at every corner.
+set hold_trim_setup {}
+set hold_trim_rounds 3
 
 # SRAM clocks
 #
