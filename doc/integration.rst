@@ -390,6 +390,35 @@ that markers of different frames cannot be paired. The block does not check
 this, and a shorter frame can give a wrong alignment without any error
 being flagged.
 
+The 1,100 MHz grade
+-------------------
+
+Release 1.2 is the same block at every functional clock 10% faster, in the
+same outlines and with every pin and SRAM where release 1.1 has them, so it
+drops into the same place on the chip. Only the clocks and the bounds that
+follow the core period change for the chip.
+
+============ ============ =================== =====================================
+clock        frequency    uncertainty, setup  the chip must give
+                          and hold
+============ ============ =================== =====================================
+clk_core     1.1 GHz      27.3 ps, 10 ps      jitter and skew to the pin within
+             (0.909 ns)                       those, as for release 1.1
+clk_adcN     515.6 MHz    58.2 ps, 10 ps      20 samples a word at P = 10, 10.3
+             (1.939 ns)                       GS/s a lane, matched to its data
+clk_test     100 MHz      300 ps, 10 ps       unchanged
+============ ============ =================== =====================================
+
+The port budgets are release 1.1's, since the specification gives them in
+time: the ADC window of 150 to 1000 ps after the clk_adcN pin, 500 ps for the
+configuration and status streams and 350 ps for the equalizer, so
+``eq_data`` leaves the block 559 ps after the clk_core edge at the latest.
+The reset bounds and the bound on the scan bits that reach clk_adcN
+registers are one clk_core period, 909 ps, in both modes. The grade's
+constraints are ``constraints/agung_tcr_1100_func.sdc`` and
+``constraints/agung_tcr_1100_shift.sdc``, and ``make grade-scripts``
+writes its hand-off views in the same form as release 1.1's.
+
 Hand-off views
 --------------
 

@@ -134,6 +134,14 @@ check-floorplan-same-bad:
 	fi; \
 	echo "bad same-macros case failed as expected"
 
+# The README's picture of the grade's top, beside release 1.1's
+.PHONY: picture-1100
+picture-1100: $(GRADE_TOP)/final.def $(GRADE_LANE)/views/tcr_lane.lef
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,$(LANE_CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(GRADE_LANE)/views/tcr_lane.lef" \
+	  PICTURE_DEF=$(GRADE_TOP)/final.def PICTURE_PNG=doc/layout-1100.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/picture.tcl
+
 # Any other target of the flow or the scripts on the grade: make grade-run GRADE_TARGETS="..."
 .PHONY: grade-run
 grade-run: $(GRADE_SOURCE)/applied $(GRADE_LANE)/pin_places.tcl

@@ -27,3 +27,13 @@ signoff-002 lane,17648 cells 3267 flops,1050x342,14_final (clean rebuild of 1.0;
 signoff-002 top,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (clean rebuild of 1.0; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-002-release-1.1.rst
 signoff-002 lane 1.1,17739 cells 3269 flops (patched; layout is 1.0's plus 24 cells),1050x342,14_final (ECO; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3141.0,60.6,signoff-002-release-1.1.rst
 signoff-002 top 1.1,32584 cells 4733 flops (1.1 lanes as routed views),5185x516,16_fill (1.0 layout; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-002-release-1.1.rst
+grade-001 lane 1.1 at 909 ps,17739 cells 3269 flops (release 1.1),1050x342,14_final of release 1.1 timed at the grade (sign-off timing),-59.3,,-59.3,7.0,7.0,0,0,3141.0,60.6,grade-001-plan.rst
+grade-001 top 1.1 at 909 ps,32584 cells 4733 flops (release 1.1),5185x516,16_fill of release 1.1 timed at the grade (sign-off timing; flat -75.0 ps),-58.0,,-58.0,9.5,9.0,0,0,6127.6,74.4,grade-001-plan.rst
+grade-002 a1 lane,17624 cells 3269 flops (909 ps high effort),1050x342,14_final (sign-off: frozen pins fail),0,0,29.0,6.5,6.5,0,0,3188.2,,grade-002-implementation.rst
+grade-002 a2 lane,17624 cells 3269 flops,1050x342,14_final (pins of 1.1; layout and timing checks pass),0,0,29.9,5.1,5.1,0,0,3206.4,,grade-002-implementation.rst
+grade-002 a2 top,32726 cells 4733 flops,5185x516,13_global_route (one track of overflow at SRAM 2),,,,,,1,not run,,,grade-002-implementation.rst
+grade-002 a5 top,32726 cells 4733 flops,5185x516,16_fill (M6 free over the SRAMs; router's timing),0,0,17.6,10.4,10.1,0,0,,,grade-002-implementation.rst
+grade-002 a6 lane,17735 cells 3269 flops (new port budgets),1050x342,14_final (sign-off: all but record pass),0,0,15.1,5.3,5.3,0,0,3197.4,,grade-002-implementation.rst
+grade-002 a6 top,32726 cells 4733 flops,5185x516,16_fill (router's timing; flat shift hold -1.4 ps),0,0,18.4,9.3,9.3,0,0,,,grade-002-implementation.rst
+grade-002 a7 top,32726 cells 4733 flops,5185x516,16_fill (test leg chosen again; flat setup -2.5 ps),0,0,10.2,10.2,10.2,0,0,,,grade-002-implementation.rst
+grade-002 a9 top,32726 cells 4733 flops,5185x516,16_fill (30 hold buffers out; shift hold -0.4 ps),0,0,14.8,10.2,-0.4,0,0,,,grade-002-implementation.rst

@@ -15,6 +15,22 @@ agung_tcr,symbol_rate_margin,1
 agung_tcr,synth_cells,32584
 agung_tcr,timed_endpoints,21664
 agung_tcr,wire_length_um,303617
+agung_tcr_1100,bench_samples_per_cycle,10
+agung_tcr_1100,bench_symbols_per_kcycle,4501
+agung_tcr_1100,cell_area_um2,6117.36
+agung_tcr_1100,core_area_um2,39008.2
+agung_tcr_1100,die_area_um2,39462.2
+agung_tcr_1100,excepted_endpoints,82
+agung_tcr_1100,exceptions,10
+agung_tcr_1100,hold_slack_ns,0.009926
+agung_tcr_1100,max_delays_ns,0.909
+agung_tcr_1100,period_ns,0.909
+agung_tcr_1100,power_mw,127.895
+agung_tcr_1100,setup_slack_ns,0.017047
+agung_tcr_1100,symbol_rate_margin,1
+agung_tcr_1100,synth_cells,32718
+agung_tcr_1100,timed_endpoints,21664
+agung_tcr_1100,wire_length_um,301417
 agung_tcr_eco,bench_samples_per_cycle,10
 agung_tcr_eco,bench_symbols_per_kcycle,4501
 agung_tcr_eco,cell_area_um2,6127.57
@@ -46,6 +62,21 @@ tcr_lane,setup_slack_ns,0.028956
 tcr_lane,synth_cells,17648
 tcr_lane,timed_endpoints,13236
 tcr_lane,wire_length_um,104009
+tcr_lane_1100,bench_samples_per_cycle,10
+tcr_lane_1100,bench_symbols_per_kcycle,4501
+tcr_lane_1100,cell_area_um2,3197.44
+tcr_lane_1100,core_area_um2,5235.68
+tcr_lane_1100,die_area_um2,5397.81
+tcr_lane_1100,excepted_endpoints,198
+tcr_lane_1100,exceptions,10
+tcr_lane_1100,hold_slack_ns,0.005325
+tcr_lane_1100,max_delays_ns,0.909
+tcr_lane_1100,period_ns,0.909
+tcr_lane_1100,power_mw,14.1167
+tcr_lane_1100,setup_slack_ns,0.015112
+tcr_lane_1100,synth_cells,17735
+tcr_lane_1100,timed_endpoints,13244
+tcr_lane_1100,wire_length_um,104825
 tcr_lane_eco,bench_samples_per_cycle,10
 tcr_lane_eco,bench_symbols_per_kcycle,4501
 tcr_lane_eco,cell_area_um2,3141.01
