@@ -131,10 +131,11 @@ ci: function function-eco function-1100-signoff cells lane-place equiv-lane earl
 # The layouts take minutes and are built first, one release after the other, since
 # each later one starts from the one before. The sign-off runs take hours, and the
 # three releases' runs go side by side, SIGNOFF_JOBS at a time, each on THREADS
-# threads. The project's scripts follow, one release at a time, since the power runs
-# of each already go several side by side.
+# threads. The project's scripts follow, the three releases' side by side, each in
+# folders of its own, with fewer power runs at a time in each.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
+SCRIPTS_POWER_JOBS ?= 2
 
 .PHONY: layouts scripts-1.0
 
@@ -147,9 +148,8 @@ signoff:
 	@status=0; \
 	$(MAKE) -k layouts || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-top signoff-eco-top signoff-1100-top || status=1; \
-	$(MAKE) -k scripts-1.0 || status=1; \
-	$(MAKE) -k eco-scripts || status=1; \
-	$(MAKE) -k grade-scripts || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) MEASURE_POWER_JOBS=$(SCRIPTS_POWER_JOBS) scripts-1.0 eco-scripts grade-scripts \
+	  || status=1; \
 	exit $$status
 
 signoff-lane: lane-back

@@ -411,3 +411,43 @@ four lanes, each with its own activity             1.091      1.099      50.71
 block, idle to full load                           6.97%      3.56%      limit 15%
 ================================================== ========== ========== ============
 
+
+Release 1.2, the 1,100 MHz grade
+--------------------------------
+
+``make grade-scripts`` runs the same scripts on the grade's databases
+(``build/g1100``), with the views in ``build/g1100/handoff`` and the tables in
+``runs/1.2``. The figures below are from the development build of run
+grade-002, beside release 1.1's from run signoff-002. The hand-off views are
+the same eleven a level, and 7 of 7 read-backs pass at each level.
+
+Both levels were laid out again, so the hold buffers are the grade's own. The
+lane keeps its share within 0.2 points of release 1.1's. At the top the SRAM
+class grew, because the faster clock leaves the SRAM pins less room, while the
+ADC capture and other classes shrank, the latter also because 25 buffers came
+out after routing (``flow/top/hold_trim.tcl``, run grade-002):
+
+============== ================= ================= ================= =================
+class          lane 1.1          lane 1.2          top 1.1           top 1.2
+============== ================= ================= ================= =================
+scan           327 (0.92%)       315 (0.89%)       178 (0.22%)       198 (0.25%)
+SRAM           none              none              168 (0.26%)       288 (0.43%)
+port           3 (0.01%)         1 (0.00%)         16 (0.02%)        25 (0.04%)
+ADC capture    235 (0.56%)       252 (0.57%)       1,431 (1.94%)     1,252 (1.74%)
+other          349 (0.94%)       457 (1.18%)       405 (0.52%)       341 (0.46%)
+all            914 (2.42%)       1,025 (2.65%)     2,198 (2.96%)     2,104 (2.91%)
+============== ================= ================= ================= =================
+
+One layout serves every corner, so each share holds at SS, TT and FF. After
+routing no endpoint of either level fails at any corner in either mode. The
+worst slacks of the lane are +20.0, +12.3 and +5.3 ps at SS, TT and FF
+(release 1.1: +24.2, +13.2, +7.1), those of the top +26.3, +16.6 and +6.4 ps
+(release 1.1: +20.6, +14.7, +9.6), and flat timing's worst is +3.7 ps at FF in
+shift (release 1.1: +6.1). Before the repair, FF binds as before: the lane's
+scan class misses by 37.8 ps at 81 endpoints, and the top's SRAM class at 170
+endpoints by up to 21.3 ps. The tables are ``runs/1.2/hold-record-*.csv``.
+
+The idle to full-load ratio is 3.51% at the grade (release 1.1: 3.56%), with
+2.94 mW in idle against 83.7 mW at full load for the top's own cells and each
+lane's own activity (``runs/1.2/measure-power.csv``). Both rise by about the
+clock ratio, so the ratio stays.

@@ -382,5 +382,11 @@ top, delay-line gate 3 held open by its enable changes only idle power. It is
 the default draw's survivor listed under Survivors above.
 
 The model's own checks (``model/test_model.py``) were run at the default
-periods only. Gate-level simulation and every check after synthesis were not
-run, because the grade has no netlist or layout yet.
+periods only, so nothing but the bench itself compares the grade's cases with
+the model.
+
+The whole sign-off runs of the grade's development build (run grade-002) then
+played every run on both netlists of each level as well: ``gatesim`` passed
+at each level (24 of 24 items), and the default draw gave the
+same scores as above, 28 of 30 and 20 of 20 in the lane, 29 of 30 and 20 of
+20 at the top. The draws 1 and 2 were not run at the grade.

@@ -35,6 +35,13 @@ $(eval $(call lane_stage,7_scan_stitch,scan_stitch,$(LANE_BUILD)/6_global_place.
 $(eval $(call lane_stage,8_repair,repair,$(LANE_BUILD)/7_scan_stitch.odb))
 $(eval $(call lane_stage,9_detail_place,detail_place,$(LANE_BUILD)/8_repair.odb))
 
+# The chain list comes with the stitched database. The make of a release's scripts
+# reads folders whose lists came otherwise, as they stand.
+ifndef ECO_SCRIPTS_MAKE
+$(LANE_BUILD)/chains.txt: $(call content,$(LANE_BUILD)/7_scan_stitch.odb)
+	@test -f $@
+endif
+
 .PHONY: lane-place lane-floorplan lane-clean-layout check-floorplan-lane check-floorplan-bad floorplan-bad-case
 
 lane-floorplan: $(LANE_BUILD)/5_pdn.odb
@@ -124,6 +131,11 @@ $(eval $(call top_stage,7_global_place,global_place,$(TOP_BUILD)/6_pdn.odb))
 $(eval $(call top_stage,8_scan_stitch,scan_stitch,$(TOP_BUILD)/7_global_place.odb flow/scan/stitch_chains.tcl))
 $(eval $(call top_stage,9_repair,repair,$(TOP_BUILD)/8_scan_stitch.odb))
 $(eval $(call top_stage,10_detail_place,detail_place,$(TOP_BUILD)/9_repair.odb))
+
+ifndef ECO_SCRIPTS_MAKE
+$(TOP_BUILD)/chains.txt: $(call content,$(TOP_BUILD)/8_scan_stitch.odb)
+	@test -f $@
+endif
 
 .PHONY: lane-abstract top-floorplan top-place top-clean-layout check-floorplan-top check-floorplan-top-bad \
   floorplan-top-bad-case
