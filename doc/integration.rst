@@ -441,20 +441,22 @@ SDC         constraints for each mode, functional and shift
 Open items
 ----------
 
-Both levels read SIGNOFF PASS from one clean rebuild (run signoff-001), and
-``signoff/pending`` is empty. These remain, none of them a sign-off item:
+Releases 1.0 and 1.1 read SIGNOFF PASS at both levels from their clean
+rebuilds (runs signoff-001 and signoff-002), and the 1,100 MHz grade in its
+development build (run grade-002). ``signoff/pending`` is empty. These
+remain, none of them a sign-off item:
 
 ========================== ============================================ ===========================
 item                       figure                                       where
 ========================== ============================================ ===========================
+release 1.2                the clean rebuild of all three releases and  README, Releases
+                           the release bars of the grade have not run
 bump map                   the IR figures rest on an assumed 43.2 um    runs/top-005-ir-grid.rst
                            lattice
 top mutants at draws 1, 2  25 of 30 caught, against 26 (the default     doc/verification.rst,
                            draw passes at 29 of 30)                     Mutant draws
-core reset alone           can raise a FIFO overflow event while the    doc/verification.rst,
-                           ADC sides keep writing                       Known weaknesses
-loop gate after an ADC     stays open until idle ends                   doc/verification.rst,
-reset in idle                                                           Known weaknesses
+power-up order             a power-up with the ADC resets released      doc/verification.rst,
+                           first is not played by the bench             Known weaknesses
 ========================== ============================================ ===========================
 
 These limits stand by design and are not open items: capture-mode timing is

@@ -37,3 +37,5 @@ grade-002 a6 lane,17735 cells 3269 flops (new port budgets),1050x342,14_final (s
 grade-002 a6 top,32726 cells 4733 flops,5185x516,16_fill (router's timing; flat shift hold -1.4 ps),0,0,18.4,9.3,9.3,0,0,,,grade-002-implementation.rst
 grade-002 a7 top,32726 cells 4733 flops,5185x516,16_fill (test leg chosen again; flat setup -2.5 ps),0,0,10.2,10.2,10.2,0,0,,,grade-002-implementation.rst
 grade-002 a9 top,32726 cells 4733 flops,5185x516,16_fill (30 hold buffers out; shift hold -0.4 ps),0,0,14.8,10.2,-0.4,0,0,,,grade-002-implementation.rst
+grade-002 a10 lane,17735 cells 3269 flops,1050x342,14_final (whole sign-off; SIGNOFF PASS),0,0,15.1,5.3,5.3,0,0,3197.4,59.6,grade-002-implementation.rst
+grade-002 a10 top,32726 cells 4733 flops (grade lanes as routed views),5185x516,16_fill (25 hold buffers out after routing; whole sign-off; SIGNOFF PASS),0,0,17.0,9.9,9.9,0,0,6117.4,,grade-002-implementation.rst
