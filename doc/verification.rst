@@ -389,4 +389,7 @@ The whole sign-off runs of the grade's development build (run grade-002) then
 played every run on both netlists of each level as well: ``gatesim`` passed
 at each level (24 of 24 items), and the default draw gave the
 same scores as above, 28 of 30 and 20 of 20 in the lane, 29 of 30 and 20 of
-20 at the top. The draws 1 and 2 were not run at the grade.
+20 at the top. At the top, draw 1 (``--seed 1``) catches 26 of 30 and 17 of 20
+in control logic, and draw 2 catches 25 of 30, one below the bar, as for
+release 1.1 and with survivors of the same kinds. The lane's draws 1 and 2
+were not run at the grade.
