@@ -347,11 +347,13 @@ export MEASURE_BUILD MEASURE_LANE_DEF MEASURE_LANE_SPEF MEASURE_LANE_LEF MEASURE
 MEASURE_LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
 export MEASURE_LANE_INSTANCES
 
-.PHONY: measure measure-clocks measure-hold measure-power measure-vt measure-ir flat-timing measure-bad
+.PHONY: measure measure-clocks measure-hold measure-power measure-vt measure-ir flat-timing measure-test-legs \
+  measure-bad
 
 # Every measurement runs, and any failure fails the target.
 measure:
-	@status=0; for target in measure-clocks measure-hold measure-vt measure-ir flat-timing measure-power; do \
+	@status=0; for target in measure-clocks measure-hold measure-vt measure-ir flat-timing measure-test-legs \
+	    measure-power; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
 
@@ -360,6 +362,12 @@ measure-clocks:
 
 flat-timing:
 	MEASURE_LEVELS=top MEASURE_MODES="func shift" flow/measure/sessions.sh flat_timing $(RUNS_DIR)/measure-flat-timing.csv
+
+# clk_test at each lane's two clock pins in shift mode, on the routed top with the
+# lanes' timing views, at every corner
+measure-test-legs:
+	MEASURE_LEVELS=top MEASURE_CORNERS="SS TT FF" MEASURE_LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	  flow/measure/sessions.sh test_legs $(RUNS_DIR)/measure-test-legs.csv
 
 measure-hold:
 	$(PYTHON) flow/measure/hold.py --level lane=$(MEASURE_LANE_DEF) --level top=$(MEASURE_TOP_DEF) \
@@ -412,6 +420,9 @@ measure-power:
 MEASURE_BAD_SESSION = MEASURE_LEVEL=lane MEASURE_CORNER=SS MEASURE_MODES=func MEASURE_LANE_DEF= \
   MEASURE_LANE_NETLIST=$(MEASURE_CASES)/bad_clock_lane.v MEASURE_SDC_FUNC=$(MEASURE_CASES)/bad_clock_lane.sdc
 MEASURE_BAD := $(MEASURE_BUILD)/bad
+MEASURE_BAD_LEGS = MEASURE_CORNER=SS MEASURE_TOP_DEF= MEASURE_TOP_NETLIST=$(MEASURE_CASES)/bad_legs_top.v \
+  MEASURE_LANE_LEF=$(MEASURE_CASES)/bad_legs_lane.lef MEASURE_LANE_VIEWS=$(MEASURE_CASES)/bad_legs_views \
+  MEASURE_SDC_SHIFT=$(MEASURE_CASES)/bad_legs_shift.sdc
 
 measure-bad:
 	@mkdir -p $(MEASURE_BAD)
@@ -425,6 +436,11 @@ measure-bad:
 	  MEASURE_OUT=$(MEASURE_BAD)/flat_timing.csv $(MEASURE_TIMER) -exit flow/measure/flat_timing.tcl || status=1; \
 	flow/measure/expect.sh flat_timing_typical env $(MEASURE_BAD_SESSION) MEASURE_CORNER=TT MEASURE_PARASITICS=none \
 	  MEASURE_OUT=$(MEASURE_BAD)/flat_timing_typical.csv $(MEASURE_TIMER) -exit flow/measure/flat_timing.tcl || status=1; \
+	flow/measure/expect.sh test_legs env $(MEASURE_BAD_LEGS) MEASURE_PARASITICS=none \
+	  MEASURE_OUT=$(MEASURE_BAD)/test_legs.csv $(MEASURE_TIMER) -exit flow/measure/test_legs.tcl || status=1; \
+	flow/measure/expect.sh test_legs_no_spef env $(MEASURE_BAD_LEGS) MEASURE_PARASITICS=required \
+	  MEASURE_TOP_SPEF=$(MEASURE_CASES)/bad_legs_none.spef \
+	  MEASURE_OUT=$(MEASURE_BAD)/test_legs_no_spef.csv $(MEASURE_TIMER) -exit flow/measure/test_legs.tcl || status=1; \
 	flow/measure/expect.sh hold $(PYTHON) flow/measure/hold.py --level lane=$(MEASURE_CASES)/bad_hold_lane.def \
 	  $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --out $(MEASURE_BAD)/hold.csv || status=1; \
 	flow/measure/expect.sh hold_no_tree $(PYTHON) flow/measure/hold.py --level lane=$(MEASURE_CASES)/bad_cells_lane.def \
