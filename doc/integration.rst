@@ -124,7 +124,8 @@ The chip must give each clock pin the following.
   every corner. On the routed top of run top-003, which had no chains, the
   clk_adc pins came about 30 ps early at FF and 47 ps at SS. With the chains
   the clk_core pin less the clk_adc pin reads -6.8 to +1.8 ps at SS and -1.6
-  to +4.0 ps at FF (run signoff-001). The chip needs to bring clk_test to the
+  to +4.0 ps at FF (run signoff-001, and ``make measure-test-legs`` on the
+  build of run signoff-004). The chip needs to bring clk_test to the
   block's pin only.
 
 Resets and their order
@@ -418,6 +419,15 @@ registers are one clk_core period, 909 ps, in both modes. The grade's
 constraints are ``constraints/agung_tcr_1100_func.sdc`` and
 ``constraints/agung_tcr_1100_shift.sdc``, and ``make grade-scripts``
 writes its hand-off views in the same form as release 1.1's.
+
+In shift mode the grade's top brings clk_test to lane 0's clk_core pin 11.0
+to 11.3 ps after its clk_adc pin at SS, TT and FF, beyond the 10 ps window
+of the lane's shift constraints, and to lanes 1 to 3 within +4.6 to +5.9 ps
+(``make measure-test-legs`` on release 1.2's build, run signoff-004). Flat
+timing of the whole block passes shift hold at every corner with these
+arrivals, its worst path at lane 0 with 3.7 ps at FF, so scan shift holds
+as built; the window itself is open for the grade. This is inside the
+block and asks nothing of the chip.
 
 Hand-off views
 --------------

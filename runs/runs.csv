@@ -39,3 +39,9 @@ grade-002 a7 top,32726 cells 4733 flops,5185x516,16_fill (test leg chosen again;
 grade-002 a9 top,32726 cells 4733 flops,5185x516,16_fill (30 hold buffers out; shift hold -0.4 ps),0,0,14.8,10.2,-0.4,0,0,,,grade-002-implementation.rst
 grade-002 a10 lane,17735 cells 3269 flops,1050x342,14_final (whole sign-off; SIGNOFF PASS),0,0,15.1,5.3,5.3,0,0,3197.4,59.6,grade-002-implementation.rst
 grade-002 a10 top,32726 cells 4733 flops (grade lanes as routed views),5185x516,16_fill (25 hold buffers out after routing; whole sign-off; SIGNOFF PASS),0,0,17.0,9.9,9.9,0,0,6117.4,,grade-002-implementation.rst
+signoff-004 lane,17648 cells 3267 flops,1050x342,14_final (clean rebuild of 1.0 from e606264; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3138.5,60.5,signoff-004-release-1.2.rst
+signoff-004 top,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (clean rebuild of 1.0; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-004-release-1.2.rst
+signoff-004 lane 1.1,17739 cells 3269 flops (patched; layout is 1.0's plus 24 cells),1050x342,14_final (ECO; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3141.0,60.6,signoff-004-release-1.2.rst
+signoff-004 top 1.1,32584 cells 4733 flops (1.1 lanes as routed views),5185x516,16_fill (1.0 layout; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-004-release-1.2.rst
+signoff-004 lane 1.2,17735 cells 3269 flops,1050x342,14_final (grade; SIGNOFF PASS),0,0,15.1,5.3,5.3,0,0,3197.4,61.6,signoff-004-release-1.2.rst
+signoff-004 top 1.2,32718 cells 4733 flops (grade lanes as routed views),5185x516,16_fill (grade; SIGNOFF PASS; clk_test at lane 0 +11.3 ps),0,0,17.0,9.9,9.9,0,0,6117.4,,signoff-004-release-1.2.rst
