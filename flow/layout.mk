@@ -420,9 +420,11 @@ measure-power:
 MEASURE_BAD_SESSION = MEASURE_LEVEL=lane MEASURE_CORNER=SS MEASURE_MODES=func MEASURE_LANE_DEF= \
   MEASURE_LANE_NETLIST=$(MEASURE_CASES)/bad_clock_lane.v MEASURE_SDC_FUNC=$(MEASURE_CASES)/bad_clock_lane.sdc
 MEASURE_BAD := $(MEASURE_BUILD)/bad
-MEASURE_BAD_LEGS = MEASURE_CORNER=SS MEASURE_TOP_DEF= MEASURE_TOP_NETLIST=$(MEASURE_CASES)/bad_legs_top.v \
-  MEASURE_LANE_LEF=$(MEASURE_CASES)/bad_legs_lane.lef MEASURE_LANE_VIEWS=$(MEASURE_CASES)/bad_legs_views \
-  MEASURE_SDC_SHIFT=$(MEASURE_CASES)/bad_legs_shift.sdc
+# The clk_test leg cases have a folder of their own (tests/cases/test_legs).
+LEGS_CASES := tests/cases/test_legs
+MEASURE_BAD_LEGS = MEASURE_CORNER=SS MEASURE_TOP_DEF= MEASURE_TOP_NETLIST=$(LEGS_CASES)/bad_legs_top.v \
+  MEASURE_LANE_LEF=$(LEGS_CASES)/bad_legs_lane.lef MEASURE_LANE_VIEWS=$(LEGS_CASES)/bad_legs_views \
+  MEASURE_SDC_SHIFT=$(LEGS_CASES)/bad_legs_shift.sdc
 
 measure-bad:
 	@mkdir -p $(MEASURE_BAD)
@@ -436,10 +438,10 @@ measure-bad:
 	  MEASURE_OUT=$(MEASURE_BAD)/flat_timing.csv $(MEASURE_TIMER) -exit flow/measure/flat_timing.tcl || status=1; \
 	flow/measure/expect.sh flat_timing_typical env $(MEASURE_BAD_SESSION) MEASURE_CORNER=TT MEASURE_PARASITICS=none \
 	  MEASURE_OUT=$(MEASURE_BAD)/flat_timing_typical.csv $(MEASURE_TIMER) -exit flow/measure/flat_timing.tcl || status=1; \
-	flow/measure/expect.sh test_legs env $(MEASURE_BAD_LEGS) MEASURE_PARASITICS=none \
+	MEASURE_CASES=$(LEGS_CASES) flow/measure/expect.sh test_legs env $(MEASURE_BAD_LEGS) MEASURE_PARASITICS=none \
 	  MEASURE_OUT=$(MEASURE_BAD)/test_legs.csv $(MEASURE_TIMER) -exit flow/measure/test_legs.tcl || status=1; \
-	flow/measure/expect.sh test_legs_no_spef env $(MEASURE_BAD_LEGS) MEASURE_PARASITICS=required \
-	  MEASURE_TOP_SPEF=$(MEASURE_CASES)/bad_legs_none.spef \
+	MEASURE_CASES=$(LEGS_CASES) flow/measure/expect.sh test_legs_no_spef env $(MEASURE_BAD_LEGS) \
+	  MEASURE_PARASITICS=required MEASURE_TOP_SPEF=$(LEGS_CASES)/bad_legs_none.spef \
 	  MEASURE_OUT=$(MEASURE_BAD)/test_legs_no_spef.csv $(MEASURE_TIMER) -exit flow/measure/test_legs.tcl || status=1; \
 	flow/measure/expect.sh hold $(PYTHON) flow/measure/hold.py --level lane=$(MEASURE_CASES)/bad_hold_lane.def \
 	  $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --out $(MEASURE_BAD)/hold.csv || status=1; \

@@ -143,43 +143,9 @@ def power_case():
                 json.dump(report(f"{name}_{run}", figures, checks), out)
 
 
-# clk_test legs
-# Lane 0's clk_core pin takes clk_test through six buffers and its clk_adc pin
-# takes it directly, so the two pins differ by far more than 10 ps; the other
-# lanes take it directly on both.
-def test_legs_case():
-    lines = [f"// {NOTE}", "module agung_tcr (clk_test);", "  input clk_test;", ""]
-    lines += [f"  wire leg_{index};" for index in range(6)]
-    source = "clk_test"
-    for index in range(6):
-        lines.append(f"  BUFx2_ASAP7_75t_L leg_buffer_{index} (.A({source}), .Y(leg_{index}));")
-        source = f"leg_{index}"
-    for lane in range(4):
-        core = source if lane == 0 else "clk_test"
-        lines.append(f"  tcr_lane u_lane{lane} (.clk_core({core}), .clk_adc(clk_test));")
-    lines.append("endmodule")
-    write("bad_legs_top.v", "\n".join(lines) + "\n")
-    write("bad_legs_lane.lef", f"# {NOTE}\nVERSION 5.8 ;\nMACRO tcr_lane\n  CLASS BLOCK ;\n"
-          "  ORIGIN 0 0 ;\n  SIZE 20 BY 20 ;\n"
-          + "".join(f"  PIN {pin}\n    DIRECTION INPUT ;\n    USE CLOCK ;\n    PORT\n"
-                    f"      LAYER M4 ;\n        RECT {x} 0 {x + 0.1} 0.1 ;\n    END\n  END {pin}\n"
-                    for pin, x in (("clk_core", 1), ("clk_adc", 2)))
-          + "END tcr_lane\nEND LIBRARY\n")
-    os.makedirs(os.path.join(HERE, "bad_legs_views"), exist_ok=True)
-    write(os.path.join("bad_legs_views", "tcr_lane_SS.lib"),
-          f"/* {NOTE} */\nlibrary (bad_legs_lane) {{\n  time_unit : \"1ps\" ;\n  voltage_unit : \"1V\" ;\n"
-          "  current_unit : \"1mA\" ;\n  capacitive_load_unit (1, ff) ;\n  cell (tcr_lane) {\n    area : 400 ;\n"
-          + "".join(f"    pin ({pin}) {{\n      direction : input ;\n      clock : true ;\n      capacitance : 1.0 ;\n    }}\n"
-                    for pin in ("clk_core", "clk_adc"))
-          + "  }\n}\n")
-    write("bad_legs_shift.sdc", f"# {NOTE}\n# Shift-mode clock of the clk_test leg case (ps)\n"
-          "create_clock -name clk_test -period 10000 [get_ports clk_test]\n")
-
-
 if __name__ == "__main__":
     clock_netlist()
     hold_case()
     cells_case()
     ir_case()
     power_case()
-    test_legs_case()
