@@ -118,6 +118,18 @@ uncertainty. No path fails, but the lane's own shift sign-off counts up to
 not fixed here, because a fix changes the grade top's layout and so needs a
 new build.
 
+The clock stage's report of this build (``reports/cts_test_legs.rpt`` and the
+stage's log) shows why lane 0 is the hard one. Grown one BUFx6f at a time,
+lane 0's leg read +4.0 ps with one buffer and -37.3 ps with two, on placement
+estimates; the last legalization moved the one buffer and left +14.4 ps; the
+second choice, alone, tried every clock buffer at every length and kept one
+BUFx24 at +9.0 ps, the best it found, still within 10 ps but with little room.
+A step of the chain moves the pin by about 40 ps, a size by a few ps, and the
+legalizer in the full south channel moves by as much as a size. Routing then
+added about 2 ps. The fix left for the next build of the grade is to judge
+the legs on extracted wires after routing, and to mend lane 0's leg there as
+a scripted stage; it was not tried in this session.
+
 Time and memory
 ---------------
 
