@@ -126,9 +126,31 @@ second choice, alone, tried every clock buffer at every length and kept one
 BUFx24 at +9.0 ps, the best it found, still within 10 ps but with little room.
 A step of the chain moves the pin by about 40 ps, a size by a few ps, and the
 legalizer in the full south channel moves by as much as a size. Routing then
-added about 2 ps. The fix left for the next build of the grade is to judge
-the legs on extracted wires after routing, and to mend lane 0's leg there as
-a scripted stage; it was not tried in this session.
+added about 2 ps.
+
+A reading on this build's routed grade top points at the fix. With the top's
+database and its SPEF, one corner a session, lane 0's leg buffer
+(``clkbuf_test_adc0_0``, BUFx24 LVT) was given each other clock buffer in
+place, on the same extracted wires, and the lane's two pins timed again
+(clk_core less clk_adc, ps):
+
+=================== ========= ========= =========
+leg buffer          SS        TT        FF
+=================== ========= ========= =========
+BUFx24 LVT (built)  +11.3     +11.3     +11.0
+BUFx24 RVT          +3.0      +6.3      +8.0
+BUFx2 RVT           -1.7      +5.3      +8.8
+BUFx4 LVT           +7.1      not read  +10.2
+other LVT sizes     +7.1 to +19.4 at SS, +10.2 to +16.6 at FF
+=================== ========= ========= =========
+
+The RVT BUFx24 has the LVT cell's footprint and pins, so swapping it in needs
+no new placement or wiring, only new views and GDS, and it brings lane 0
+within the window at every corner. This reading changed nothing in the
+build, and neither the swap nor the sign-off after it has run. The fix left
+for the next build of the grade is that swap as a scripted stage after
+routing, judged on extracted wires at each corner in a session of its own,
+followed by the grade top's sign-off, its scripts and the release bars.
 
 Time and memory
 ---------------
