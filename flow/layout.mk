@@ -274,7 +274,7 @@ endef
 $(eval $(call top_back_stage,11_cts,cts,$(TOP_BUILD)/10_detail_place.odb))
 $(eval $(call top_back_stage,12_cts_repair,cts_repair,$(TOP_BUILD)/11_cts.odb))
 $(eval $(call top_back_stage,13_global_route,global_route,$(TOP_BUILD)/12_cts_repair.odb))
-$(eval $(call top_back_stage,14_detail_route,detail_route,$(TOP_BUILD)/13_global_route.odb flow/top/hold_trim.tcl))
+$(eval $(call top_back_stage,14_detail_route,detail_route,$(TOP_BUILD)/13_global_route.odb flow/top/hold_trim.tcl flow/top/test_leg_trim.tcl))
 $(eval $(call top_back_stage,15_antenna,antenna,$(TOP_BUILD)/14_detail_route.odb))
 $(eval $(call top_back_stage,16_fill,fill,$(TOP_BUILD)/15_antenna.odb))
 

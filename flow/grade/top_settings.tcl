@@ -16,6 +16,12 @@ set sram_free_adjustment 0.0
 # chosen again alone.
 set test_leg_limit 5.0
 
+# Routing then moved lane 0's leg from 9.0 ps to 11.0 to 11.3 ps at SS, TT and
+# FF on extracted wires (run signoff-004, make measure-test-legs), beyond the
+# 10 ps window. A leg that ends beyond 5 ps on the routed top may take its
+# buffers in another threshold voltage, on the same outline and wires.
+set test_leg_route_limit 5.0
+
 # hold buffers after routing
 #
 # The top's sign-off and flat timing read a port path's setup against different

@@ -31,3 +31,10 @@ if {$hold_trim_setup ne ""} {
   source flow/top/hold_trim.tcl
   write_stage 14_detail_route
 }
+
+# A grade that sets test_leg_route_limit times the clk_test legs on extracted
+# wires and may give their buffers another threshold voltage.
+if {$test_leg_route_limit ne ""} {
+  source flow/top/test_leg_trim.tcl
+  write_stage 14_detail_route
+}

@@ -27,6 +27,9 @@ set test_leg_buffer BUFx6f_ASAP7_75t_L
 set test_leg_max_buffers 8
 # A grade may bound the offset that a leg keeps after the last legalization (ps).
 set test_leg_limit {}
+# A grade may bound it again on the routed top, on extracted wires at SS, TT and
+# FF, by the threshold voltage of the leg's buffers (ps, flow/top/test_leg_trim.tcl).
+set test_leg_route_limit {}
 
 # A grade may take out hold buffers after routing, on paths with less setup slack
 # than this at SS (ps), where their delay fits in the hold slack at every corner.
