@@ -418,7 +418,8 @@ Release 1.2, the 1,100 MHz grade
 ``make grade-scripts`` runs the same scripts on the grade's databases
 (``build/g1100``), with the views in ``build/g1100/handoff`` and the tables in
 ``runs/1.2``. The figures below are from the development build of run
-grade-002, beside release 1.1's from run signoff-002. The hand-off views are
+grade-003 (grade-002's layout with four clk_test leg buffers in another
+threshold voltage), beside release 1.1's from run signoff-002. The hand-off views are
 the same eleven a level, and 7 of 7 read-backs pass at each level.
 
 Both levels were laid out again, so the hold buffers are the grade's own. The
@@ -442,8 +443,9 @@ One layout serves every corner, so each share holds at SS, TT and FF. After
 routing no endpoint of either level fails at any corner in either mode. The
 worst slacks of the lane are +20.0, +12.3 and +5.3 ps at SS, TT and FF
 (release 1.1: +24.2, +13.2, +7.1), those of the top +26.3, +16.6 and +6.4 ps
-(release 1.1: +20.6, +14.7, +9.6), and flat timing's worst is +3.7 ps at FF in
-shift (release 1.1: +6.1). Before the repair, FF binds as before: the lane's
+(release 1.1: +20.6, +14.7, +9.6), and flat timing's worst is +5.3 ps at FF in
+shift (release 1.1: +6.1; +3.7 before the clk_test legs were retimed after
+routing, run grade-003). Before the repair, FF binds as before: the lane's
 scan class misses by 37.8 ps at 81 endpoints, and the top's SRAM class at 170
 endpoints by up to 21.3 ps. The tables are ``runs/1.2/hold-record-*.csv``.
 

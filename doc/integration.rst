@@ -420,14 +420,14 @@ constraints are ``constraints/agung_tcr_1100_func.sdc`` and
 ``constraints/agung_tcr_1100_shift.sdc``, and ``make grade-scripts``
 writes its hand-off views in the same form as release 1.1's.
 
-In shift mode the grade's top brings clk_test to lane 0's clk_core pin 11.0
-to 11.3 ps after its clk_adc pin at SS, TT and FF, beyond the 10 ps window
-of the lane's shift constraints, and to lanes 1 to 3 within +4.6 to +5.9 ps
-(``make measure-test-legs`` on release 1.2's build, run signoff-004). Flat
-timing of the whole block passes shift hold at every corner with these
-arrivals, its worst path at lane 0 with 3.7 ps at FF, so scan shift holds
-as built; the window itself is open for the grade. This is inside the
-block and asks nothing of the chip.
+In shift mode the grade's top brings clk_test to each lane's two clock pins
+within -3.4 to +8.1 ps of each other at SS, TT and FF, inside the 10 ps
+window of the lane's shift constraints (``make measure-test-legs``, runs
+grade-003 and signoff-005). The clock stage chooses the legs on placement
+estimates, as in release 1.1, and at the grade a stage after routing gives
+their buffers the threshold voltage that brings each lane's pins closest on
+extracted wires (``flow/top/test_leg_trim.tcl``); lane 0's leg read 11.0 to
+11.3 ps before it. This is inside the block and asks nothing of the chip.
 
 Hand-off views
 --------------
