@@ -46,3 +46,9 @@ signoff-004 top 1.1,32584 cells 4733 flops (1.1 lanes as routed views),5185x516,
 signoff-004 lane 1.2,17735 cells 3269 flops,1050x342,14_final (grade; SIGNOFF PASS),0,0,15.1,5.3,5.3,0,0,3197.4,61.6,signoff-004-release-1.2.rst
 signoff-004 top 1.2,32718 cells 4733 flops (grade lanes as routed views),5185x516,16_fill (grade; SIGNOFF PASS; clk_test at lane 0 +11.3 ps),0,0,17.0,9.9,9.9,0,0,6117.4,,signoff-004-release-1.2.rst
 grade-003 top,32718 cells 4733 flops (grade lanes as routed views),5185x516,16_fill (clk_test legs retimed by threshold voltage after routing; whole sign-off; SIGNOFF PASS),0,0,17.0,9.9,9.9,0,0,6117.4,,grade-003-test-legs.rst
+signoff-005 lane,17648 cells 3267 flops,1050x342,14_final (clean rebuild of 1.0 from d7c9979; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3138.5,60.5,signoff-005-release-1.2.rst
+signoff-005 top,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (clean rebuild of 1.0; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-005-release-1.2.rst
+signoff-005 lane 1.1,17739 cells 3269 flops (patched; layout is 1.0's plus 24 cells),1050x342,14_final (ECO; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3141.0,60.6,signoff-005-release-1.2.rst
+signoff-005 top 1.1,32584 cells 4733 flops (1.1 lanes as routed views),5185x516,16_fill (1.0 layout; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-005-release-1.2.rst
+signoff-005 lane 1.2,17735 cells 3269 flops,1050x342,14_final (grade; SIGNOFF PASS),0,0,15.1,5.3,5.3,0,0,3197.4,61.6,signoff-005-release-1.2.rst
+signoff-005 top 1.2,32718 cells 4733 flops (grade lanes as routed views),5185x516,16_fill (grade with clk_test legs retimed; SIGNOFF PASS; clk_test within -3.4 to +8.1 ps),0,0,17.0,9.9,9.9,0,0,6117.4,,signoff-005-release-1.2.rst

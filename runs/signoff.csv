@@ -25,7 +25,7 @@ agung_tcr_1100,exceptions,10
 agung_tcr_1100,hold_slack_ns,0.009926
 agung_tcr_1100,max_delays_ns,0.909
 agung_tcr_1100,period_ns,0.909
-agung_tcr_1100,power_mw,127.895
+agung_tcr_1100,power_mw,127.894
 agung_tcr_1100,setup_slack_ns,0.017047
 agung_tcr_1100,symbol_rate_margin,1
 agung_tcr_1100,synth_cells,32718
