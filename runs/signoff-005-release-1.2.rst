@@ -61,6 +61,9 @@ the grade top's power, 127.895 to 127.894 mW, since four buffers now have RVT
 leakage. Not rewritten by ``make signoff``, and so still from runs
 signoff-002 and grade-002: ``runs/hold-record-whatif.csv`` and the grade's
 plan tables ``runs/1.2/plan-classes.csv`` and ``runs/1.2/boundary-split.csv``.
+After the release bars, ``make picture-1100`` on this build wrote the
+README's picture of the grade's top byte for byte as committed, since it
+draws no threshold voltage.
 
 clk_test at the lanes' pins
 ---------------------------
