@@ -59,7 +59,7 @@ ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 endif
 include flow/hold_record.mk flow/handoff.mk
-include flow/eco.mk flow/grade.mk flow/grade_bench.mk
+include flow/eco.mk flow/grade.mk flow/grade_bench.mk flow/lowpower.mk
 LANE_LAST := $(LANE_BUILD)/$(lastword $(LANE_STAGES))
 equiv-lane: $(LANE_LAST).odb
 
@@ -118,28 +118,30 @@ early-top: $(BUILD)/agung_tcr/synth.v
 	$(SIGNOFF) run -j $(THREADS) signoff/agung_tcr.toml --early $<
 
 # Every step's failure fails the run. Sign-off's verdicts OPEN and PARTIAL exit 0.
-ci: function function-eco function-1100-signoff cells lane-place equiv-lane early-lane early-top \
-    check-floorplan-lane check-floorplan-bad check-floorplan-same-bad
+ci: function function-eco function-1100-signoff function-lp-signoff cells lane-place equiv-lane early-lane early-top \
+    check-floorplan-lane check-floorplan-bad check-floorplan-same-bad check-power-split-bad \
+    check-earlier-releases-bad
 
 # Whole rebuild and sign-off of every release: each level's layout to GDS and its
-# views (release 1.0, its ECO as release 1.1, and the 1,100 MHz grade), the sign-off
-# command on each level (a lane first, whose run its top's levels check reads), the
-# project's own measurements and scan simulations, and the hand-off views. Run it as
-# make -k signoff, so that one miss hides no other, and with SIGNOFF_FLAGS=--record to
-# write the runs' figures to runs/signoff.csv.
+# views (release 1.0, its ECO as release 1.1, the 1,100 MHz grade and the low-power
+# release), the sign-off command on each level (a lane first, whose run its top's
+# levels check reads), the project's own measurements and scan simulations, and the
+# hand-off views. Run it as make -k signoff, so that one miss hides no other, and with
+# SIGNOFF_FLAGS=--record to write the runs' figures to runs/signoff.csv.
 #
 # The layouts take minutes and are built first, one release after the other, since
-# each later one starts from the one before. The sign-off runs take hours, and the
-# three releases' runs go side by side, SIGNOFF_JOBS at a time, each on THREADS
-# threads. The project's scripts follow, the three releases' side by side, each in
-# folders of its own, with fewer power runs at a time in each.
+# each later one starts from the one before, and the earlier releases' final DEFs are
+# compared with their sums. The sign-off runs take hours, and the four releases' runs
+# go side by side, SIGNOFF_JOBS at a time, each on THREADS threads. The project's
+# scripts follow, the releases' side by side, each in folders of its own, with fewer
+# power runs at a time in each.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 SCRIPTS_POWER_JOBS ?= 2
 
 .PHONY: layouts scripts-1.0
 
-layouts: lane-back top-back eco eco-lane-back eco-top grade-top
+layouts: lane-back top-back eco eco-lane-back eco-top grade-top lp-top
 
 scripts-1.0:
 	$(MAKE) -k -j 1 measure scan-sim-lane scan-sim-top handoff hold-record
@@ -147,8 +149,9 @@ scripts-1.0:
 signoff:
 	@status=0; \
 	$(MAKE) -k layouts || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-top signoff-eco-top signoff-1100-top || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_JOBS) MEASURE_POWER_JOBS=$(SCRIPTS_POWER_JOBS) scripts-1.0 eco-scripts grade-scripts \
+	$(MAKE) check-earlier-releases || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-top signoff-eco-top signoff-1100-top signoff-lp-top || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) MEASURE_POWER_JOBS=$(SCRIPTS_POWER_JOBS) scripts-1.0 eco-scripts grade-scripts lp-scripts \
 	  || status=1; \
 	exit $$status
 
@@ -160,7 +163,7 @@ signoff-top: top-back signoff-lane
 
 # The release bars on the build that make signoff left, each level into a folder of
 # its own, so that the top's levels check still reads the lane's whole run.
-release: release-lane release-top release-eco release-1100
+release: release-lane release-top release-eco release-1100 release-lp
 
 release-lane:
 	$(SIGNOFF) run -j $(THREADS) --release --out $(BUILD)/release/tcr_lane signoff/tcr_lane.toml

@@ -1,0 +1,2 @@
+DESIGN tcr_lane ;
+END DESIGN
