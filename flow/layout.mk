@@ -13,6 +13,8 @@ LANE_SETTINGS ?=
 TOP_SETTINGS ?=
 LANE_COMMON := flow/lane/settings.tcl flow/lane/load.tcl $(LANE_SETTINGS)
 
+# ROUTE_HOOKS names the scripts that a release's settings source after detailed routing.
+ROUTE_HOOKS ?=
 # LANE_PIN_PLACES names a file of pin places to copy in place of the pin stage's own.
 LANE_PIN_PLACES ?=
 
@@ -200,7 +202,7 @@ endef
 $(eval $(call lane_back_stage,10_cts,cts,$(LANE_BUILD)/9_detail_place.odb))
 $(eval $(call lane_back_stage,11_cts_repair,cts_repair,$(LANE_BUILD)/10_cts.odb))
 $(eval $(call lane_back_stage,12_global_route,global_route,$(LANE_BUILD)/11_cts_repair.odb))
-$(eval $(call lane_back_stage,13_detail_route,detail_route,$(LANE_BUILD)/12_global_route.odb))
+$(eval $(call lane_back_stage,13_detail_route,detail_route,$(LANE_BUILD)/12_global_route.odb $(ROUTE_HOOKS)))
 $(eval $(call lane_back_stage,14_final,final,$(LANE_BUILD)/13_detail_route.odb))
 
 $(LANE_BUILD)/final.def: $(call content,$(LANE_BUILD)/14_final.odb)
@@ -274,7 +276,7 @@ endef
 $(eval $(call top_back_stage,11_cts,cts,$(TOP_BUILD)/10_detail_place.odb))
 $(eval $(call top_back_stage,12_cts_repair,cts_repair,$(TOP_BUILD)/11_cts.odb))
 $(eval $(call top_back_stage,13_global_route,global_route,$(TOP_BUILD)/12_cts_repair.odb))
-$(eval $(call top_back_stage,14_detail_route,detail_route,$(TOP_BUILD)/13_global_route.odb flow/top/hold_trim.tcl flow/top/test_leg_trim.tcl))
+$(eval $(call top_back_stage,14_detail_route,detail_route,$(TOP_BUILD)/13_global_route.odb flow/top/hold_trim.tcl flow/top/test_leg_trim.tcl $(ROUTE_HOOKS)))
 $(eval $(call top_back_stage,15_antenna,antenna,$(TOP_BUILD)/14_detail_route.odb))
 $(eval $(call top_back_stage,16_fill,fill,$(TOP_BUILD)/15_antenna.odb))
 

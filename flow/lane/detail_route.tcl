@@ -12,3 +12,15 @@ detailed_route -output_drc $report_dir/detail_route_drc.rpt -droute_end_iter $ro
 check_antennas -report_file $report_dir/detail_route_antennas.rpt
 
 write_stage 13_detail_route
+
+# A release that sets vt_recovery_margin gives logic cells with setup slack to
+# spare the RVT cell of the same outline, timed on extracted wires.
+if {$vt_recovery_margin ne ""} {
+  set vt_settings flow/lane/settings.tcl
+  set vt_scenes flow/lane/scenes.tcl
+  set vt_sdcs [list $::env(LANE_SDC_FUNC) $::env(LANE_SDC_SHIFT)]
+  set vt_extra_libs {}
+  source flow/lowpower/vt_recovery.tcl
+  vt_recovery
+  write_stage 13_detail_route
+}

@@ -22,6 +22,9 @@ set hold_margin 6
 set hold_buffer_percent 8
 set post_cts_setup_margin 5
 
+# threshold voltages by slack after routing, off unless a release sets a margin
+set vt_recovery_margin {}
+
 # routing
 set layer_adjustment 0.20
 set congestion_iterations 100

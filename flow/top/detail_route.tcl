@@ -38,3 +38,16 @@ if {$test_leg_route_limit ne ""} {
   source flow/top/test_leg_trim.tcl
   write_stage 14_detail_route
 }
+
+# A release that sets vt_recovery_margin gives logic cells with setup slack to
+# spare the RVT cell of the same outline, timed on extracted wires. The clk_test
+# legs are clock cells and keep theirs.
+if {$vt_recovery_margin ne ""} {
+  set vt_settings flow/top/settings.tcl
+  set vt_scenes flow/top/scenes.tcl
+  set vt_sdcs [list $::env(TOP_SDC_FUNC) $::env(TOP_SDC_SHIFT)]
+  set vt_extra_libs [list $::env(TOP_LANE_VIEWS)/${lane_master}_@CORNER@.lib $platform_dir/$sram_lib]
+  source flow/lowpower/vt_recovery.tcl
+  vt_recovery
+  write_stage 14_detail_route
+}

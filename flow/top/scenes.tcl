@@ -31,6 +31,9 @@ set test_leg_limit {}
 # FF, by the threshold voltage of the leg's buffers (ps, flow/top/test_leg_trim.tcl).
 set test_leg_route_limit {}
 
+# threshold voltages by slack after routing, off unless a release sets a margin
+set vt_recovery_margin {}
+
 # A grade may take out hold buffers after routing, on paths with less setup slack
 # than this at SS (ps), where their delay fits in the hold slack at every corner.
 set hold_trim_setup {}
