@@ -397,6 +397,8 @@ MEASURE_POWER_LEVELS := tcr_lane agung_tcr
 # windows are taken.
 MEASURE_POWER_CASES ?= tests/cases
 MEASURE_POWER_PERIOD_NS ?= 1.0
+# A release that must draw no more in idle than an earlier one gives that block figure (mW).
+MEASURE_POWER_IDLE_LIMIT_MW ?=
 MEASURE_POWER_CASE_ARGS = --cases $(MEASURE_POWER_CASES) --period-ns $(MEASURE_POWER_PERIOD_NS)
 # Each power run is a sign-off run of its own, and several go side by side.
 MEASURE_POWER_JOBS ?= 5
@@ -415,7 +417,7 @@ measure-power:
 	$(PYTHON) flow/measure/power.py ratio \
 	  --level lane=$(MEASURE_POWER)/tcr_lane_idle/report.json,$(MEASURE_POWER)/tcr_lane_workload/report.json \
 	  --level top=$(MEASURE_POWER)/agung_tcr_idle/report.json,$(MEASURE_POWER)/agung_tcr_workload/report.json \
-	  --out $(RUNS_DIR)/measure-power.csv
+	  $(if $(MEASURE_POWER_IDLE_LIMIT_MW),--idle-limit-mw $(MEASURE_POWER_IDLE_LIMIT_MW)) --out $(RUNS_DIR)/measure-power.csv
 
 # Bad cases: each measurement must fail on its own case as the list expects, and
 # a missing input must fail too.

@@ -6,6 +6,8 @@
 LP_BUILD := $(BUILD)/lp13
 LP_SOURCE := $(LP_BUILD)/source
 LP_CASES := tests/cases
+# release 1.1's block in idle (runs/1.1/measure-power.csv, run signoff-005)
+LP_IDLE_LIMIT_MW := 2.6756
 
 ifeq ($(GRADE_MAKE)$(LP_MAKE),)
 LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
@@ -48,7 +50,7 @@ LP_VARS = LP_MAKE=1 GRADE_MAKE=1 ECO_SCRIPTS_MAKE=1 BUILD=$(LP_BUILD) LANE_RTL="
   MEASURE_LANE_PLACED_DEF=$(LP_LANE)/9_detail_place.def MEASURE_LANE_SIGNOFF=$(BUILD)/signoff/tcr_lane_low_power \
   MEASURE_TOP_SIGNOFF=$(BUILD)/signoff/agung_tcr_low_power SCAN_SIM_DIR=$(LP_BUILD)/scansim \
   HOLD_RECORD_BUILD=$(LP_BUILD)/hold_record HANDOFF=$(LP_BUILD)/handoff \
-  MEASURE_POWER_CASES=$(LP_CASES) MEASURE_POWER_PERIOD_NS=1.0 \
+  MEASURE_POWER_CASES=$(LP_CASES) MEASURE_POWER_PERIOD_NS=1.0 MEASURE_POWER_IDLE_LIMIT_MW=$(LP_IDLE_LIMIT_MW) \
   HOLD_LANE_CTS_DB=$(LP_LANE)/10_cts.odb HOLD_LANE_REPAIR_DEF=$(LP_LANE)/11_cts_repair.def \
   HOLD_TOP_CTS_DB=$(LP_TOP)/11_cts.odb HOLD_TOP_REPAIR_DEF=$(LP_TOP)/12_cts_repair.def
 LP_MAKE_CALL = $(MAKE) --no-print-directory $(LP_VARS) LANE_PIN_PLACES=$(LP_LANE)/pin_places.tcl
@@ -164,3 +166,13 @@ check-earlier-releases-bad:
 	@status=0; (cd tests/cases/earlier_releases && sha1sum --check --strict changed.sha1) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "changed DEF case: exit $$status, expected 1"; exit 1; fi; \
 	echo "changed DEF case failed as expected"
+
+# The power ratio must fail where the block draws more in idle than the figure it is
+# given.
+.PHONY: check-idle-limit-bad
+check-idle-limit-bad:
+	MEASURE_CASES=tests/cases/idle_limit MEASURE_BUILD=$(LP_BUILD)/idle_limit flow/measure/expect.sh idle_limit \
+	  $(PYTHON) flow/measure/power.py ratio \
+	  --level lane=tests/cases/idle_limit/lane_idle/report.json,tests/cases/idle_limit/lane_workload/report.json \
+	  --level top=tests/cases/idle_limit/top_idle/report.json,tests/cases/idle_limit/top_workload/report.json \
+	  --idle-limit-mw $(LP_IDLE_LIMIT_MW) --out $(LP_BUILD)/idle_limit/power.csv

@@ -341,6 +341,11 @@ def ratio(args):
         rows.append(["block", label, levels["top"][0].corner or "not stated", "", "", "", "", "",
                      f"{idle:.4f}", f"{work:.4f}", f"{share:.2f}", "", "", f"at most {LIMIT_PCT:g}",
                      "pass" if share <= LIMIT_PCT else "FAIL"])
+        # A release that must draw no more in idle than an earlier one names its figure.
+        if args.idle_limit_mw is not None:
+            rows.append(["block idle", label, levels["top"][0].corner or "not stated", "", "", "", "", "",
+                         f"{idle:.4f}", "", "", "", "", f"idle at most {args.idle_limit_mw:g} mW",
+                         "pass" if idle <= args.idle_limit_mw else "FAIL"])
     else:
         rows.append(["block"] + [""] * 12 + [f"at most {LIMIT_PCT:g}", "FAIL"])
         if not failed:
@@ -391,6 +396,7 @@ def main():
     judge = commands.add_parser("ratio")
     judge.add_argument("--level", action="append", required=True, help="NAME=IDLE_REPORT,WORKLOAD_REPORT")
     judge.add_argument("--out", required=True)
+    judge.add_argument("--idle-limit-mw", type=float, help="most idle power of the block, from an earlier release")
     args = parser.parse_args()
     if args.command == "config":
         write_config(args)
