@@ -12,12 +12,25 @@ LP_IDLE_LIMIT_MW := 2.6756
 ifeq ($(GRADE_MAKE)$(LP_MAKE),)
 LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
 
+# The list of patches is rewritten only when it changes, so that a patch taken out
+# also makes the copy again.
+$(LP_BUILD)/patches.txt: lp-patch-list
+	@test -f $@
+
+.PHONY: lp-patch-list
+lp-patch-list:
+	@mkdir -p $(LP_BUILD)
+	@list='$(LP_PATCHES)'; if [ ! -f $(LP_BUILD)/patches.txt ] || [ "$$(cat $(LP_BUILD)/patches.txt)" != "$$list" ]; then \
+	  echo "$$list" > $(LP_BUILD)/patches.txt; fi
+
 # The release's copy: release 1.1's copy, the release's patches, and design files that
-# name the copy's sources
-$(LP_SOURCE)/applied: $(call content,$(ECO_SOURCE)/applied $(LP_PATCHES) flow/lowpower/design_move.py flow/lowpower.mk)
+# name the copy's sources. The copy's files take the time they are written, so that
+# the checksum stamps of the stages behind them are looked at again.
+$(LP_SOURCE)/applied: $(call content,$(ECO_SOURCE)/applied $(LP_PATCHES) flow/lowpower/design_move.py flow/lowpower.mk) \
+    $(LP_BUILD)/patches.txt
 	@rm -rf $(LP_SOURCE)
 	@mkdir -p $(LP_SOURCE)
-	@cd $(ECO_SOURCE) && tar -cf - --exclude=./applied . | tar -xf - -C $(abspath $(LP_SOURCE))
+	@cd $(ECO_SOURCE) && tar -cf - --exclude=./applied . | tar -xmf - -C $(abspath $(LP_SOURCE))
 	@for patch in $(LP_PATCHES); do \
 	  echo "low power: applying $$patch"; \
 	  patch -d $(LP_SOURCE) -p1 --forward --batch --no-backup-if-mismatch --quiet < $$patch \

@@ -2,10 +2,10 @@
 
 # clock tree
 #
-# Release 1.1's top trees draw 3.17 mW, 1.19 mW of it inside the buffers, and
-# the 65 BUFx16f and 20 BUFx24 draw 1.72 mW between them. The tree takes
-# buffers up to BUFx12 below its root.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The top keeps release 1.1's tree buffers. With buffers up to BUFx12 below the
+# root, the registers' clock came 43 ps later at SS while the SRAM clocks, which
+# hang on the roots of the delay-line branches, stayed where they were, and the
+# hierarchy's clk_core skew read 106.8 ps against 100 ps.
 
 # clk_test legs
 #
@@ -22,6 +22,13 @@ set test_leg_route_limit 5.0
 # gcells along the east edge of SRAM 1, where only M6 crosses the macro, as the
 # grade's did at SRAM 2. M6 gives the router all of its tracks over the SRAMs.
 set sram_free_adjustment 0.0
+
+# With the configuration decoder's four gated clock nets, the next route
+# overflowed by one track in the thin row of gcells between SRAM 1's top edge
+# and the die's north edge (0.58 um high), where they and the cfg port nets run
+# east to west. An adjustment of 0.12 on every signal layer still overflowed
+# there, and 0.10 routes with none.
+set layer_adjustment 0.10
 
 # threshold voltages after routing
 #
