@@ -16,6 +16,13 @@
 set test_leg_limit 5.0
 set test_leg_route_limit 5.0
 
+# Lane 0's leg read +26.9 ps with one buffer and -23.0 ps with two at the tree
+# stage, and no size of the tree's buffers brought it under 21 ps, which
+# routing left at 12.2 to 13.3 ps. Its last buffer is also tried in the smaller
+# sizes, whose delay falls between those steps.
+set test_leg_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
 # global route
 #
 # The first global route of this release overflowed by one track in four

@@ -314,11 +314,12 @@ for {set length 1} {$length <= $test_leg_max_buffers} {incr length} {
   }
 }
 
-# last buffer's size
+# last buffer's size, from the tree's buffers unless a release gives a list
+set leg_sizes [expr {[llength $test_leg_sizes] > 0 ? $test_leg_sizes : $clock_buffers}]
 foreach lane {0 1 2 3} {
   set_test_leg $lane [lindex [dict get $best $lane] 1]
 }
-foreach master $clock_buffers {
+foreach master $leg_sizes {
   set trial {}
   foreach lane {0 1 2 3} {
     set chain [lindex [dict get $best $lane] 1]
@@ -355,7 +356,7 @@ if {$test_leg_limit ne ""} {
     set kept [list $offset [lindex [dict get $best $lane] 1]]
     puts [format "test leg lane %d: %.1f ps after legalization, chosen again" $lane $offset]
     for {set length 1} {$length <= $test_leg_max_buffers && abs([lindex $kept 0]) > $test_leg_limit} {incr length} {
-      foreach master $clock_buffers {
+      foreach master $leg_sizes {
         set chain [concat [lrepeat [expr {$length - 1}] $test_leg_buffer] $master]
         set_test_leg $lane $chain
         detailed_placement

@@ -25,6 +25,8 @@ set gate_names {u_loop_gate g_line\[0\].u_line_gate g_line\[1\].u_line_gate g_li
 # corners.
 set test_leg_buffer BUFx6f_ASAP7_75t_L
 set test_leg_max_buffers 8
+# A release may give the sizes that a leg's last buffer is tried in.
+set test_leg_sizes {}
 # A grade may bound the offset that a leg keeps after the last legalization (ps).
 set test_leg_limit {}
 # A grade may bound it again on the routed top, on extracted wires at SS, TT and
