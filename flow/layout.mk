@@ -379,7 +379,10 @@ measure-hold:
 measure-vt:
 	$(PYTHON) flow/measure/cells.py --lane-def $(MEASURE_LANE_DEF) --lane-placed-def $(MEASURE_LANE_PLACED_DEF) \
 	  --top-def $(MEASURE_TOP_DEF) $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --partition-lef $(MEASURE_LANE_LEF) \
-	  --out $(RUNS_DIR)/measure-vt.csv
+	  $(if $(MEASURE_KEPT_OUTLINE),--kept-outline $(MEASURE_KEPT_OUTLINE)) --out $(RUNS_DIR)/measure-vt.csv
+
+# A release that keeps an earlier lane's outline names that lane's DEF here.
+MEASURE_KEPT_OUTLINE ?=
 
 # Sign-off's IR check of each level, from the runs of 'make signoff' or any --out folder
 MEASURE_LANE_SIGNOFF ?= build/signoff/tcr_lane

@@ -64,6 +64,7 @@ LP_VARS = LP_MAKE=1 GRADE_MAKE=1 ECO_SCRIPTS_MAKE=1 BUILD=$(LP_BUILD) LANE_RTL="
   MEASURE_TOP_SIGNOFF=$(BUILD)/signoff/agung_tcr_low_power SCAN_SIM_DIR=$(LP_BUILD)/scansim \
   HOLD_RECORD_BUILD=$(LP_BUILD)/hold_record HANDOFF=$(LP_BUILD)/handoff \
   MEASURE_POWER_CASES=$(LP_CASES) MEASURE_POWER_PERIOD_NS=1.0 MEASURE_POWER_IDLE_LIMIT_MW=$(LP_IDLE_LIMIT_MW) \
+  MEASURE_KEPT_OUTLINE=$(ECO_LANE)/final.def \
   HOLD_LANE_CTS_DB=$(LP_LANE)/10_cts.odb HOLD_LANE_REPAIR_DEF=$(LP_LANE)/11_cts_repair.def \
   HOLD_TOP_CTS_DB=$(LP_TOP)/11_cts.odb HOLD_TOP_REPAIR_DEF=$(LP_TOP)/12_cts_repair.def
 LP_MAKE_CALL = $(MAKE) --no-print-directory $(LP_VARS) LANE_PIN_PLACES=$(LP_LANE)/pin_places.tcl
@@ -189,3 +190,20 @@ check-idle-limit-bad:
 	  --level lane=tests/cases/idle_limit/lane_idle/report.json,tests/cases/idle_limit/lane_workload/report.json \
 	  --level top=tests/cases/idle_limit/top_idle/report.json,tests/cases/idle_limit/top_workload/report.json \
 	  --idle-limit-mw $(LP_IDLE_LIMIT_MW) --out $(LP_BUILD)/idle_limit/power.csv
+
+# The README's picture of the release's top, beside release 1.1's
+.PHONY: picture-lp
+picture-lp: $(LP_TOP)/final.def $(LP_LANE)/views/tcr_lane.lef
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,$(LANE_CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LP_LANE)/views/tcr_lane.lef" \
+	  PICTURE_DEF=$(LP_TOP)/final.def PICTURE_PNG=doc/layout-lp.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/picture.tcl
+
+# The outline check of a kept lane must fail on a lane whose die and rows differ.
+.PHONY: check-kept-outline-bad
+check-kept-outline-bad:
+	MEASURE_CASES=tests/cases/kept_outline MEASURE_BUILD=$(LP_BUILD)/kept_outline flow/measure/expect.sh kept_outline \
+	  $(PYTHON) flow/measure/cells.py --lane-def tests/cases/measure/bad_cells_lane.def \
+	  --kept-outline tests/cases/kept_outline/wider.def --top-def tests/cases/measure/bad_cells_top.def \
+	  $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --partition-lef tests/cases/measure/bad_partition.lef \
+	  --out $(LP_BUILD)/kept_outline/vt.csv

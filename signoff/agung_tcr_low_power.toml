@@ -100,6 +100,11 @@ from = ["u_lane*.smp_count", "u_lane*.lane_blocks"]
 modes = ["func"]
 reason = "the bits of these lane outputs that the lane's view gives no clock are constants (lane_blocks[0] is 0, and smp_count[2:1] reads 10 at P = 10, since a block has 4 or 5 on-time samples)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the chain stitcher puts where a chain passes from one gate branch to another, of which the release's new gates make 18 at the top"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -45,7 +45,7 @@ def vt_rows(level, design, macros):
     return rows
 
 
-def utilization_row(level, design, macros, judged=True):
+def utilization_row(level, design, macros, judged=True, kept=None):
     left, bottom, right, top = design.core()
     core_area = (right - left) * (top - bottom) / design.units ** 2
     used = 0.0
@@ -60,6 +60,12 @@ def utilization_row(level, design, macros, judged=True):
     detail = f"{used:.1f} um2 of cells, taps and macros in {core_area:.1f} um2 of core"
     if not judged:
         return [level, design.path, "utilization_routed_pct", f"{value:.2f}", "", "", detail]
+    # A release that keeps an earlier outline holds the outline, which the 58%
+    # sized once, and gives the utilization that its own netlist reaches in it.
+    if kept is not None:
+        same = design.die == kept.die and design.units == kept.units and design.core() == kept.core()
+        return [level, design.path, "utilization_pct", f"{value:.2f}", f"outline of {kept.path}",
+                "pass" if same else "FAIL", detail + ("; same die and rows" if same else "; die or rows differ")]
     verdict = "pass" if low <= value <= high else "FAIL"
     return [level, design.path, "utilization_pct", f"{value:.2f}", f"{low:g} to {high:g}", verdict, detail]
 
@@ -93,6 +99,7 @@ def main():
     parser.add_argument("--lane-def", required=True)
     parser.add_argument("--lane-placed-def",
                         help="the placed lane, on which the 58% is judged; the routed figure is then given beside it")
+    parser.add_argument("--kept-outline", help="the DEF whose die and rows the lane keeps, in place of the 58%% band")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", action="append", default=[], help="technology, cells and macros")
     parser.add_argument("--partition-lef", required=True)
@@ -113,12 +120,13 @@ def main():
         rows += vt_rows("lane", lane, macros)
         # The 58% is the floorplan's figure, held on the placed lane. The clock
         # tree, the hold buffers and the repairs after it come on top.
+        kept = layout.read_def(args.kept_outline, macros, nets=False) if args.kept_outline else None
         if args.lane_placed_def:
             placed = layout.read_def(args.lane_placed_def, macros, nets=False)
-            rows.append(utilization_row("lane", placed, macros))
+            rows.append(utilization_row("lane", placed, macros, kept=kept))
             rows.append(utilization_row("lane", lane, macros, judged=False))
         else:
-            rows.append(utilization_row("lane", lane, macros))
+            rows.append(utilization_row("lane", lane, macros, kept=kept))
     except (layout.InputError, ValueError, IndexError) as error:
         failed_inputs.append(f"lane: {error}")
         rows.append(["lane", args.lane_def, "all", "", "", "FAIL", f"not measured: {error}"])
