@@ -18,6 +18,13 @@ before its limits were fixed (G1 to G4), and the grade's plan of closure
 changes and budgets (G5 to G11). Those rows are covered by the grade's
 sign-off runs (``runs/grade-002-implementation.rst``).
 
+The section of the plan on the low-power release (release 1.3) was reviewed
+before its goals were fixed (P1 to P6), and the release's plan from the power
+split (``runs/power-001-plan.rst``) was reviewed again, with the first
+implementation at hand, for faults in budgets, interactions and process (P7
+to P21). Those rows are covered by the release's runs
+(``runs/power-002-implementation.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -348,3 +355,195 @@ sign-off runs (``runs/grade-002-implementation.rst``).
      - minor
      - Corrected. The table says which script wrote it.
      - None needed.
+   * - P1
+     - The top's goal was first set on its whole ``power_mw``. That figure
+       holds the SRAM model's clock-pin power (about 21.5 mW) and 5 mW for
+       each SRAM, so gating the SRAM clocks alone would have met it with no
+       cell changed, while 10% off every level's cells would have missed it.
+     - serious
+     - The top is judged by its own cells, ``power_mw - macro_power_mw`` at
+       most 21.7 mW, and the lane by its ``power_mw`` at most 11.40 mW. An
+       SRAM clock saving is reported beside the goals as an estimate.
+     - The ``power`` and ``goals`` checks of both low-power configurations.
+   * - P2
+     - The corner and the workload that make the power figure could be set
+       in a configuration (SS alone scales switching power by about 0.81).
+     - serious
+     - The power check's mode (func), corner (TT) and the SRAM's 5 mW are in
+       the locked limits, and the configurations set no window, workload or
+       corner.
+     - ``signoff lock`` on both configurations (``make function-lp-signoff``).
+   * - P3
+     - The levers live in layout and synthesis scripts that releases 1.0, 1.1
+       and 1.2 also build with, so a lever there would move their power past
+       the record check's 2% and their pins.
+     - serious
+     - The release is built in ``build/lp13`` from settings of its own
+       (``flow/lowpower/``, ``tools/synth_low_power.tcl``), with the lane's
+       pins copied from release 1.1's routed DEF, and every hook in the
+       shared scripts is off unless a release's settings set it.
+     - The clean ``make signoff``, with ``make check-earlier-releases`` on the
+       earlier releases' final DEFs.
+   * - P4
+     - The RTL lever named the phase estimator's subset, which it already
+       works on, and enables that already exist, while a gate added by hand
+       would meet synchronous resets, scan and the sequencer's rule.
+     - serious
+     - RTL targets come from the measured split and duty. Every gate is a
+       ``tcr_clock_gate`` with the bank's whole load condition as enable and
+       ``scan_en`` as test enable, the idle gates stay, and chains stay at
+       most 500 flops.
+     - The bench on the patched copy (``make lp-bench``), the scan shift
+       simulations, ``make lp-xcheck`` and ``make lp-latency``.
+   * - P5
+     - Slack for downsizing and RVT was to be read per level, which
+       overstates the hierarchy (+30.3 ps at the top and +29.0 ps in the lane
+       against +13.3 ps flat at SS in release 1.1).
+     - serious
+     - A path is slowed only within its flat slack (P7), and each run is
+       judged by flat timing in both modes and the clk_test legs.
+     - Flat timing and ``measure-test-legs`` in ``make lp-scripts``.
+   * - P6
+     - Minor points of the plan: the ``ctl_phase[11:0]`` drivers are an RTL
+       change, the clk_adc trees read 75.5 of 80 ps, the own-cell figures of
+       the whole run and of the throughput window differ (24.1 against
+       24.5 mW), more than half of the cells are RVT already, and a fourth
+       release lengthens the clean build.
+     - minor
+     - Stated in the plan. The release bars run on the new configurations,
+       and the clean build runs every configuration whole.
+     - None needed.
+   * - P7
+     - The threshold-voltage recovery let a level's slack fall to its routed
+       worst (16.4 ps in the lane) instead of keeping its margin, and each
+       level could slow its own half of a boundary path.
+     - serious
+     - A level whose routed slack is under the margin changes nothing, and
+       the cells in the fan-in and fan-out cones of the ports and of the
+       lanes' pins keep their threshold voltage. Paths inside a level were
+       taken to read the same flat as alone, with a margin of 10 ps at SS.
+       Flat timing then read a path inside the timing loop about 10 ps
+       worse than the top alone, +0.2 ps (run power-002), so the margin is
+       all that is left there.
+     - ``reports/vt_recovery.rpt`` of each level, the sign-off ``slack``
+       checks and flat timing (``measure-flat-timing``).
+   * - P8
+     - The recovery chose on functional setup at SS alone, would have read an
+       unbounded slack as a number, and failed on hold only below zero.
+     - minor
+     - Unbounded slacks are skipped, and hold at FF in both modes fails the
+       stage if it falls more than 0.5 ps and under the level's hold margin.
+       TT, FF and shift setup are left to the sign-off and flat timing,
+       where release 1.1 kept over 140 ps.
+     - The sign-off ``slack`` check at every corner and mode.
+   * - P9
+     - The lane's gates add a level to its clk_core tree (the routed lane
+       reads about 20 ps later at SS), which moves the latency that the
+       top's tree balances to, and rebalancing could cost buffers above the
+       gates that run in idle too.
+     - serious
+     - The top is built on the new lane's views. Hierarchy insertion and
+       skew, port paths and idle power are judged on the routed release.
+     - ``measure-clocks``, flat timing and the idle row of
+       ``measure-power``.
+   * - P10
+     - The plan said that the clk_adc trees keep their buffers, but both
+       trees are built in one call with the release's list, and the capture
+       flops' clock came later (125.1 against 108.5 ps at SS).
+     - minor
+     - The plan is corrected. ADC input hold at SS and the capture-to-FIFO
+       hold are judged by the sign-off and the hold record.
+     - The lane's ``slack`` check and the hold record's ADC capture class.
+   * - P11
+     - The expected savings were not on the sign-off figure (no gate or
+       subtree cost, synthesis power without a tree), the sizing lever had no
+       script, and the plan's low ends missed both goals.
+     - serious
+     - The savings are restated from routed sign-off runs, class by class.
+       Sizing is left out of the sum.
+     - ``runs/power-002-implementation.rst``.
+   * - P12
+     - One layout with every gate shows no share per gate or per patch.
+     - serious
+     - The lane was laid out without and then with the RTL patches, which
+       gives the RTL's share there. At the top only the whole release is
+       compared with release 1.1 by class and unit, and no share per gate is
+       given.
+     - ``runs/power-002-implementation.rst``; per gate, open.
+   * - P13
+     - Trial runs (a power run of a lane without the RTL, a recovery in a
+       scratch folder) were not recorded, and the split's source runs were
+       not kept.
+     - minor
+     - Every run that decided something is in the implementation record and
+       the run table, and the split names its source runs.
+     - ``runs/power-002-implementation.rst``, ``runs/runs.csv``.
+   * - P14
+     - The byte-for-byte rebuild of releases 1.0 to 1.2 was not checked, a
+       change of the release's recovery script would have rerun their routes,
+       and ``make signoff`` and ``make release`` left the release out.
+     - serious
+     - The recovery script is a dependency only through ``ROUTE_HOOKS``,
+       which the release's make sets. ``make check-earlier-releases`` compares
+       the earlier final DEFs with the sums of run signoff-005, and both
+       targets take the release in.
+     - The clean ``make signoff``.
+   * - P15
+     - The four-state reset simulation did not run on the release's RTL.
+     - serious
+     - ``make lp-xcheck`` runs it beside the release's RTL, with and without
+       the ADC resets first.
+     - XCHECK PASS in both.
+   * - P16
+     - Nothing checked that idle power is no higher than release 1.1's, and
+       the ratio's table puts the top's nested gates in the row above the
+       gates.
+     - minor
+     - ``measure-power`` takes release 1.1's block idle figure (2.676 mW)
+       as a limit for the release, with a bad case. Nested branches stay in
+       their parent's row.
+     - ``runs/1.3/measure-power.csv`` (block idle 2.00 mW),
+       ``make check-idle-limit-bad``.
+   * - P17
+     - The new branches add lockup latches (12 in the lane, 26 at the top
+       before the delay-line gates were taken out, 18 after) and new
+       test-enable pins on ``scan_en``, each a new shift path.
+     - minor
+     - None in the design. Chains stay at most 500 flops.
+     - The scan shift simulations and flat shift hold at FF.
+   * - P18
+     - The grade needed bounds on the clk_test legs on a rebuilt top, and the
+       release's settings had none; the configuration inputs now end at gate
+       enables.
+     - serious
+     - The release carries the grade's leg bounds (5 ps after the last
+       legalization and on extracted wires), and tries a leg's last buffer
+       in BUFx3 to BUFx5 too, since lane 0's leg read +12.2 to +13.3 ps
+       routed without them. Every leg reads -2.4 to +3.7 ps.
+     - ``measure-test-legs`` and flat functional setup on ``cfg_*`` and
+       ``sts_*``.
+   * - P19
+     - The duty table counted the lane phases before ``start_q`` was
+       narrowed, and neither of the two ``ctl_phase`` patches was in the
+       lever table.
+     - minor
+     - Corrected in ``lowpower/README.rst`` and the plan.
+     - None needed.
+   * - P20
+     - With the delay lines' write registers behind a gate of their own, the
+       SRAM clock is aimed at the 17 registers left on the line's branch.
+     - minor
+     - The patch that gated the delay lines' registers was taken out: the
+       SRAM clocks came up to 47 ps earlier at SS and the hierarchy's
+       clk_core skew read 134.8 ps against 100 ps. It reads 68.8 ps without
+       it.
+     - ``measure-clocks`` (run power-002).
+   * - P21
+     - Only the bench compares the release's RTL with release 1.1's.
+     - minor
+     - Not done as a proof. When the patches were written, the ports of the
+       RTL with the lane patches, and of the RTL with the top patches, each
+       set on its own, matched release 1.1's cycle for cycle in all 12 bench
+       runs (a trace probe kept out of the project). Sign-off's ``equiv`` and
+       ``rtl`` checks tie each netlist to the release's RTL.
+     - Open.

@@ -429,6 +429,33 @@ their buffers the threshold voltage that brings each lane's pins closest on
 extracted wires (``flow/top/test_leg_trim.tcl``); lane 0's leg read 11.0 to
 11.3 ps before it. This is inside the block and asks nothing of the chip.
 
+The low-power release
+---------------------
+
+Release 1.3 is release 1.1 with 10% less standard-cell power at full load,
+in the same outlines, with every pin and SRAM where release 1.1 has them, at
+the same clocks and port budgets, so it drops into the same place on the
+chip and asks nothing new of it.
+
+========================================== ================ ================
+figure, sustained workload at TT           release 1.1      release 1.3
+========================================== ================ ================
+lane, each of four                         12.67 mW         10.77 mW
+top's own cells                            24.33 mW         21.42 mW
+SRAM model power, each of four (not a      5.57 mW + 5 mW   5.57 mW + 5 mW
+goal)
+block in idle                              2.68 mW          2.00 mW
+========================================== ================ ================
+
+The savings come from clock gates inside both levels, at the register banks
+that load on a condition. They change nothing at the pins. The lane's
+clk_core pin sees a tree one gate deeper, about 13 ps later at SS than in
+release 1.1, and the top's tree is balanced to that. The hierarchy's clk_core
+insertion reads 339.4 ps and its skew 68.8 ps at SS (limits 600 and 100 ps).
+The gates open in shift mode, where ``scan_en`` is their test enable, and the
+chains cross more gate branches through lockup latches, as they did before.
+The chip's integrator sees the same chains of at most 500 flops.
+
 Hand-off views
 --------------
 
@@ -451,16 +478,17 @@ SDC         constraints for each mode, functional and shift
 Open items
 ----------
 
-Releases 1.0 and 1.1 read SIGNOFF PASS at both levels from their clean
-rebuilds (runs signoff-001 and signoff-002), and the 1,100 MHz grade in its
-development build (run grade-002). ``signoff/pending`` is empty. These
-remain, none of them a sign-off item:
+Releases 1.0, 1.1 and 1.2 read SIGNOFF PASS at both levels from the clean
+rebuild of run signoff-005. Release 1.3's lane reads SIGNOFF PASS in its
+development build (run power-002), and its top every check but ``levels``,
+whose lane run is to be repeated. ``signoff/pending`` is empty. These remain, none of them a
+sign-off item:
 
 ========================== ============================================ ===========================
 item                       figure                                       where
 ========================== ============================================ ===========================
-release 1.2                the clean rebuild of all three releases and  README, Releases
-                           the release bars of the grade have not run
+release 1.3                the clean rebuild of all four releases and   README, Releases
+                           the release bars of release 1.3 have not run
 bump map                   the IR figures rest on an assumed 43.2 um    runs/top-005-ir-grid.rst
                            lattice
 top mutants at draws 1, 2  25 of 30 caught, against 26 (the default     doc/verification.rst,

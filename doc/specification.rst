@@ -755,6 +755,113 @@ Crossing bounds, which are one clk_core period, and the reset bounds follow
 the period to 909 ps. The grade's plan of closure and its review are in
 ``runs/grade-001-plan.rst``.
 
+The low-power release
+---------------------
+
+Release 1.3 is release 1.1 at 1.0 GHz with less power at full load. The
+specification estimated the block's standard cells at 48 to 58 mW and a lane
+at 6.4 to 7.8 mW, and the grid and the IR budget were derived from those
+figures, while the routed release 1.1 draws about 75 mW in its cells on the
+sustained workload at TT. The block's full-load power sets its share of the
+terminal's supply during a link window, so release 1.3 takes 10% off the
+standard-cell power of each level, with the same function, workload, clocks,
+outlines, pins and SRAM places, and every other target of release 1.1 still
+met. It is a drop-in for release 1.1.
+
+The goals are set on the sign-off's own figure: the bench's ``+test=workload``
+run on the routed netlist with extracted wires, at TT in the functional mode,
+over the whole run. A lane read 12.67 mW in release 1.1, so it may draw at
+most 11.40 mW. The top's ``power_mw`` also holds the four lanes at their own
+runs' power and the SRAMs at their model's clock-pin power plus 5 mW each, so
+the top is judged by its own cells (``power_mw - macro_power_mw``). Release
+1.0's top, whose cells release 1.1 keeps, read 66.4 mW with 42.3 mW in its
+macros (run top-003), about 24.1 mW of its own, so the top's goal is at most
+21.7 mW. Release 1.1's whole run of signoff-005 reads 24.33 mW there. The
+SRAMs' own power rests on the kit's model and is part of neither goal, and
+their clocks are not gated.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Split by class from the sign-off runs' cell tables
+(``flow/lowpower/power_split.py``; release 1.1 from run signoff-005, release
+1.3 from the development build's whole runs of run power-002):
+
+======================= ========= ========= ========= =========
+class (mW)              lane 1.1  lane 1.3  top 1.1   top 1.3
+======================= ========= ========= ========= =========
+clock root and gates    0.010     0.023     0.071     0.104
+clock tree              1.517     1.053     3.171     3.087
+registers               5.260     4.689     9.325     7.859
+combinational logic     5.072     4.572     7.049     6.209
+hold buffers            0.191     0.160     0.566     0.513
+repair buffers          0.506     0.167     3.706     3.250
+port buffers            0.090     0.089     0.337     0.335
+leakage                 0.023     0.017     0.100     0.059
+all                     12.668    10.769    24.326    21.416
+======================= ========= ========= ========= =========
+
+About half of each level is registers and the trees that clock them, and a
+flop's clock pin draws about 1.13 uW at 1 GHz at TT whatever its data and its
+threshold voltage. The register banks already loaded on conditions (the
+lane's ticks, the FIFO's word writes, the top's advance, ticks and
+configuration writes), so the levers are clock gates behind those
+conditions first, then the layout.
+
+Levers
+~~~~~~
+
+=================================== ============================================ =================================
+lever                               how                                          what it saved
+=================================== ============================================ =================================
+clock gates at register banks       10 gates in each lane (each FIFO word, the   lane 10.769 against 12.457 mW
+                                    interpolator, the detector), 24 at the top   before them (run power-002);
+                                    (settings, decoder, phase estimator,         the lane's registers 0.57 mW,
+                                    derotator, loop filter and lane phases,      its tree 0.29 mW, its logic
+                                    acquisition, framer), each through           0.48 mW, and its repair buffers
+                                    ``tcr_clock_gate`` with the bank's whole     0.34 mW
+                                    load condition and ``scan_en``
+                                    (``lowpower/``)
+``ctl_phase[11:0]`` drivers         tied to 0, with the 48 bits of ``start_q``   96 flops at the top
+                                    behind them
+lane tree buffers                   up to BUFx12 below the root                  0.17 mW of tree before the gates
+                                                                                 (run power-002, l1)
+synthesis                           a price on switching and leakage beside      less than 0.05 mW in the lane
+                                    area, SLVT 0.2% in the lane's netlist        before the gates
+threshold voltage after routing     logic cells with slack, off the boundary     under 0.02 mW in the lane by its 1,344 cells' internal power; 4,998 cells at the top, not measured apart
+                                    cones, to RVT while setup at SS keeps 10 ps
+                                    (``flow/lowpower/vt_recovery.tcl``)
+=================================== ============================================ =================================
+
+The top keeps release 1.1's tree buffers, and the delay lines keep their
+registers on their branch clocks, because either change moved the SRAM
+clocks against the registers beyond the hierarchy's 100 ps of clk_core skew.
+
+What it cost
+~~~~~~~~~~~~
+
+======================================= ======================== ========================
+figure                                  release 1.1              release 1.3
+======================================= ======================== ========================
+lane setup at SS, hold at FF            +29.0 ps, +7.0 ps        +16.2 ps, +6.1 ps
+top setup at SS, hold at FF             +30.3 ps, +9.0 ps        +16.6 ps, +5.1 ps
+lane cell area, utilization             3,141 um2, 60.6%         2,868 um2, 55.3%
+top cell area                           6,128 um2                5,732 um2
+lane clk_core latency at SS             167.6 ps                 180.6 ps
+hierarchy clk_core skew at SS           64.4 ps                  68.8 ps
+flat setup at SS, flat hold at FF       +13.3 ps, +6.1 ps        +0.2 ps, +6.9 ps
+======================================= ======================== ========================
+
+The gates take the lane's registers one gate level later, which costs the
+lane about 13 ps of clock latency and the interpolator's worst paths about
+10 ps of setup, and the threshold-voltage recovery then takes every path
+inside a level down to its 10 ps margin at SS. Flat timing reads the worst
+of them, in the timing loop (``nco_count_q`` to ``slip_q``), at +0.2 ps,
+because flat timing reads that path about 10 ps worse than the top alone
+does. Release 1.3 keeps a lane placed at 53.3% in release 1.1's outline,
+below the 58% that sized the outline, because its netlist is smaller and
+the outline is a drop-in's.
+
 References
 ----------
 

@@ -47,6 +47,23 @@ agung_tcr_eco,symbol_rate_margin,1
 agung_tcr_eco,synth_cells,32584
 agung_tcr_eco,timed_endpoints,21664
 agung_tcr_eco,wire_length_um,303617
+agung_tcr_low_power,bench_samples_per_cycle,10
+agung_tcr_low_power,bench_symbols_per_kcycle,4501
+agung_tcr_low_power,cell_area_um2,5732.36
+agung_tcr_low_power,core_area_um2,39008.2
+agung_tcr_low_power,die_area_um2,39462.2
+agung_tcr_low_power,excepted_endpoints,82
+agung_tcr_low_power,exceptions,10
+agung_tcr_low_power,hold_slack_ns,0.005109
+agung_tcr_low_power,max_delays_ns,1
+agung_tcr_low_power,own_cell_power_mw,21.4165
+agung_tcr_low_power,period_ns,1
+agung_tcr_low_power,power_mw,106.753
+agung_tcr_low_power,setup_slack_ns,0.016646
+agung_tcr_low_power,symbol_rate_margin,1
+agung_tcr_low_power,synth_cells,30366
+agung_tcr_low_power,timed_endpoints,21314
+agung_tcr_low_power,wire_length_um,270409
 tcr_lane,bench_samples_per_cycle,10
 tcr_lane,bench_symbols_per_kcycle,4501
 tcr_lane,cell_area_um2,3138.49
@@ -92,3 +109,18 @@ tcr_lane_eco,setup_slack_ns,0.028956
 tcr_lane_eco,synth_cells,17739
 tcr_lane_eco,timed_endpoints,13244
 tcr_lane_eco,wire_length_um,104262
+tcr_lane_low_power,bench_samples_per_cycle,10
+tcr_lane_low_power,bench_symbols_per_kcycle,4501
+tcr_lane_low_power,cell_area_um2,2867.83
+tcr_lane_low_power,core_area_um2,5235.68
+tcr_lane_low_power,die_area_um2,5397.81
+tcr_lane_low_power,excepted_endpoints,198
+tcr_lane_low_power,exceptions,10
+tcr_lane_low_power,hold_slack_ns,0.006103
+tcr_lane_low_power,max_delays_ns,1
+tcr_lane_low_power,period_ns,1
+tcr_lane_low_power,power_mw,10.7693
+tcr_lane_low_power,setup_slack_ns,0.016184
+tcr_lane_low_power,synth_cells,16110
+tcr_lane_low_power,timed_endpoints,13284
+tcr_lane_low_power,wire_length_um,85377.8
