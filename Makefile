@@ -120,7 +120,7 @@ early-top: $(BUILD)/agung_tcr/synth.v
 # Every step's failure fails the run. Sign-off's verdicts OPEN and PARTIAL exit 0.
 ci: function function-eco function-1100-signoff function-lp-signoff cells lane-place equiv-lane early-lane early-top \
     check-floorplan-lane check-floorplan-bad check-floorplan-same-bad check-power-split-bad \
-    check-earlier-releases-bad check-idle-limit-bad check-kept-outline-bad
+    check-earlier-releases-bad check-idle-limit-bad check-kept-outline-bad lp-equal lp-equal-bad
 
 # Whole rebuild and sign-off of every release: each level's layout to GDS and its
 # views (release 1.0, its ECO as release 1.1, the 1,100 MHz grade and the low-power

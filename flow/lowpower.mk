@@ -136,6 +136,18 @@ lp-xcheck: $(LP_SOURCE)/tests/xcheck/run.sh
 	XCHECK_BUILD_DIR=$(abspath $(LP_BUILD)/xcheck) bash $<
 	XCHECK_BUILD_DIR=$(abspath $(LP_BUILD)/xcheck_adc_first) bash $< +adc_first
 
+# Release 1.3's RTL against release 1.1's, cycle for cycle at the ports of the top and
+# of each lane over every bench run (tests/lp_equal), and the same comparison on copies
+# of release 1.3 with one change each (tests/cases/lp_equal/changes.txt), every one of
+# which it must find.
+.PHONY: lp-equal lp-equal-bad
+lp-equal: $(ECO_SOURCE)/applied $(LP_SOURCE)/applied
+	LP_EQUAL_BUILD_DIR=$(abspath $(LP_BUILD)/lp_equal) bash tests/lp_equal/run.sh $(ECO_SOURCE) $(LP_SOURCE)
+
+lp-equal-bad: $(ECO_SOURCE)/applied $(LP_SOURCE)/applied
+	LP_EQUAL_BUILD_DIR=$(abspath $(LP_BUILD)/lp_equal_bad) bash tests/lp_equal/bad.sh $(ECO_SOURCE) \
+	  $(LP_SOURCE) tests/cases/lp_equal/changes.txt
+
 # CI's checks of the release: the sign-off command's lock, design and bench checks of
 # both configurations, on the release's copy
 function-lp-signoff: $(LP_SOURCE)/applied
