@@ -5,7 +5,7 @@
 // falling edge of clk_core, and writes the hash once every WINDOW cycles to a file of
 // its own under +trace_dir. Without +trace_dir a probe writes nothing. The low twelve
 // bits of ctl_phase are left out, since release 1.3 ties them to 0 and no lane reads
-// them.
+// them. A fifth probe in each lane watches the lane's core clock in idle.
 
 package lp_trace_pkg;
   localparam int WINDOW = 256;
@@ -121,6 +121,56 @@ module lp_lane_trace
   end
 endmodule
 
+// The core clock of a lane in idle: counts the edges of the lane's gated core clock in
+// the clk_core cycles in which the lane has had its core enable low, both resets high
+// and no ADC reset shown in its status for QUIET cycles or more. The specification's
+// idle state stops that clock, so release 1.1 reads no such edge. The two counts are
+// written at the end and compared like the traces.
+module lp_gate_watch
+  import tcr_pkg::*;
+(
+  input logic                     clk_core,
+  input logic                     clk_core_gated,
+  input logic                     rst_core_n,
+  input logic                     rst_adc_n,
+  input logic [LANE_ENABLE_W-1:0] lane_enable,
+  input logic [LANE_STATUS_W-1:0] lane_status
+);
+  localparam int QUIET = 8;
+
+  int     fd = 0;
+  int     quiet = 0;
+  longint watched = 0;
+  longint edges = 0;
+  string  dir;
+
+  initial begin
+    if ($value$plusargs("trace_dir=%s", dir)) begin
+      fd = $fopen($sformatf("%s/%m.trace", dir), "w");
+      if (fd == 0) $fatal(1, "gate watch: cannot open a file in %s", dir);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (fd != 0 && quiet >= QUIET) watched++;
+    if (lane_enable[EN_CORE] || !rst_core_n || !rst_adc_n || lane_status[ST_ADC_RESET])
+      quiet <= 0;
+    else if (quiet < QUIET)
+      quiet <= quiet + 1;
+  end
+
+  always @(posedge clk_core_gated) begin
+    if (fd != 0 && quiet >= QUIET) edges++;
+  end
+
+  final begin
+    if (fd != 0) begin
+      $fwrite(fd, "idle_cycles %0d idle_edges %0d end\n", watched, edges);
+      $fclose(fd);
+    end
+  end
+endmodule
+
 bind agung_tcr lp_top_trace u_lp_trace (
   .clk_core (clk_core),
   .eq_valid (eq_valid),
@@ -149,4 +199,13 @@ bind tcr_lane lp_lane_trace u_lp_trace (
   .lane_blocks(lane_blocks),
   .lane_status(lane_status),
   .scan_out   (scan_out)
+);
+
+bind tcr_lane lp_gate_watch u_lp_gate_watch (
+  .clk_core      (clk_core),
+  .clk_core_gated(clk_core_gated),
+  .rst_core_n    (rst_core_n),
+  .rst_adc_n     (rst_adc_n),
+  .lane_enable   (lane_enable),
+  .lane_status   (lane_status)
 );

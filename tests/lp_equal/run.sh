@@ -7,7 +7,8 @@
 # REFERENCE and CANDIDATE are folders with rtl/, tb/ and tests/ (such as the patched
 # copies of releases 1.1 and 1.3). The bench of each is built with the probes of
 # port_trace.sv bound in, each run is played on both with the cases of tests/cases, and
-# every probe's trace must be equal. The run list is the reference's. Exit 0 only on
+# every probe's trace must be equal. The reference's lanes must also take no core
+# clock edge in idle. The run list is the reference's. Exit 0 only on
 # LP-EQUAL PASS; a build that fails, a run that does not end in BENCH PASS, a missing or
 # empty trace, or a trace that differs is a failure.
 set -u
@@ -97,8 +98,8 @@ for run in $runs; do
   ref_dir=$work/reference/traces/$name
   cand_dir=$work/candidate/traces/$name
   count=$(ls "$ref_dir" | wc -l)
-  if [ "$count" -ne 5 ] || [ "$(ls "$cand_dir" | wc -l)" -ne 5 ]; then
-    echo "$run: expected 5 traces (the top and four lanes) on each side, the reference has $count"
+  if [ "$count" -ne 9 ] || [ "$(ls "$cand_dir" | wc -l)" -ne 9 ]; then
+    echo "$run: expected 9 traces (the top, four lanes and their core clocks in idle) on each side, the reference has $count"
     failed=$((failed + 1))
     continue
   fi
@@ -110,20 +111,32 @@ for run in $runs; do
       failed=$((failed + 1))
       continue 2
     fi
-    if ! cmp -s "$trace" "$other"; then
-      first=$(diff "$trace" "$other" | grep -m 1 '^<' | cut -d' ' -f2)
-      echo "$run: $probe differs, first in the $((${first:-0} / 256))th window of 256 cycles (cycle $first)"
+    # The reference's own lanes must keep their core clock stopped in idle.
+    if grep -q '^idle_cycles' "$trace" && ! grep -q ' idle_edges 0 end$' "$trace"; then
+      echo "$run: $probe: the reference's lane clocked its core branch in idle: $(cat "$trace")"
       failed=$((failed + 1))
       continue 2
     fi
-    windows=$((windows + $(wc -l < "$trace")))
+    if ! cmp -s "$trace" "$other"; then
+      if grep -q '^idle_cycles' "$trace"; then
+        echo "$run: $probe differs: $(cat "$trace") against $(cat "$other")"
+      else
+        first=$(diff "$trace" "$other" | grep -m 1 '^<' | cut -d' ' -f2)
+        echo "$run: $probe differs, first in the window of 256 cycles that ends at cycle $first"
+      fi
+      failed=$((failed + 1))
+      continue 2
+    fi
+    grep -q "^idle_cycles" "$trace" || windows=$((windows + $(wc -l < "$trace")))
   done
   compared=$((compared + 1))
-  printf '%-40s equal (%s cycles)\n' "$run" "$(tail -n 1 "$ref_dir"/*u_lane0*.trace | cut -d' ' -f1)"
+  printf '%-40s equal (%s cycles; lane 0 in idle %s cycles)\n' "$run" \
+    "$(tail -n 1 "$ref_dir"/*u_lane0.u_lp_trace.trace | cut -d' ' -f1)" \
+    "$(cut -d' ' -f2 "$ref_dir"/*u_lane0.u_lp_gate_watch.trace)"
 done
 
 if [ $failed -ne 0 ]; then
   echo "LP-EQUAL FAIL: $failed of $((compared + failed)) runs differ or did not run"
   exit 1
 fi
-echo "LP-EQUAL PASS: $compared runs, the top and four lanes equal in $windows windows"
+echo "LP-EQUAL PASS: $compared runs, the top and four lanes equal in $windows windows, no core clock edge in idle"
