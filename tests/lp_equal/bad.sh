@@ -32,16 +32,13 @@ for line in "${lines[@]}"; do
   case " ${names[*]} " in *" $name "*) ;; *) names+=("$name") ;; esac
 done
 
-total=0
-found=0
-for name in "${names[@]}"; do
-  total=$((total + 1))
-  copy=$work/copies/$name
-  rm -rf "$copy"
+# Each change is compared in a folder of its own, the first alone, since it builds the
+# reference's bench that the others then share, and the rest side by side.
+check() {  # check NAME: make the change in a copy and compare; writes NAME.verdict
+  local name=$1 copy=$work/copies/$1 made=1 runs= line this file from to these_runs
+  rm -rf "$copy" "$work/$name.verdict"
   mkdir -p "$copy"
   cp -r "$candidate/rtl" "$candidate/tb" "$candidate/tests" "$copy/"
-  made=1
-  runs=
   for line in "${lines[@]}"; do
     IFS=$'\t' read -r this file from to these_runs <<< "$line"
     [ "$this" = "$name" ] || continue
@@ -61,18 +58,32 @@ PY
     fi
   done
   if [ $made -ne 1 ] || [ -z "$runs" ]; then
-    echo "$name: not made"
-    continue
+    echo "$name: not made" > "$work/$name.verdict"
+    return
   fi
-  log=$work/$name.log
-  RUNS=$runs LP_EQUAL_BUILD_DIR=$work/build bash "$here/run.sh" "$reference" "$copy" > "$log" 2>&1
+  local log=$work/$name.log status
+  RUNS=$runs LP_EQUAL_BUILD_DIR=$work/build/$name LP_EQUAL_REFERENCE_DIR=$work/reference \
+    bash "$here/run.sh" "$reference" "$copy" > "$log" 2>&1
   status=$?
   if [ $status -eq 1 ] && grep -q -E ' differs(, first in|: idle)' "$log" && ! grep -q 'did not pass' "$log"; then
-    echo "$name: found ($(grep -m 1 -E ' differs(, first in|: idle)' "$log"))"
-    found=$((found + 1))
+    echo "$name: found ($(grep -m 1 -E ' differs(, first in|: idle)' "$log"))" > "$work/$name.verdict"
   else
-    echo "$name: NOT found (exit $status), see $log"
+    echo "$name: NOT found (exit $status), see $log" > "$work/$name.verdict"
   fi
+}
+
+mkdir -p "$work"
+check "${names[0]}"
+for name in "${names[@]:1}"; do
+  check "$name" &
+done
+wait
+
+total=${#names[@]}
+found=0
+for name in "${names[@]}"; do
+  cat "$work/$name.verdict" 2>/dev/null || echo "$name: no verdict"
+  grep -q ': found (' "$work/$name.verdict" 2>/dev/null && found=$((found + 1))
 done
 
 echo "$found of $total changes found by the port comparison"

@@ -16,6 +16,9 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
 work=${LP_EQUAL_BUILD_DIR:-$repo/build/tb/lp_equal}
+# The reference's bench may be built in a folder of its own, which several comparisons
+# then share; the traces stay under the comparison's folder.
+reference_build=${LP_EQUAL_REFERENCE_DIR:-$work/reference}
 case_root=$(cd "${CASE_ROOT:-$repo/tests/cases}" && pwd)
 
 if [ $# -ne 2 ] || [ ! -d "$1/rtl" ] || [ ! -d "$2/rtl" ]; then
@@ -34,6 +37,7 @@ fi
 
 build() {  # build SIDE SOURCE
   local side=$1 source=$2 dir=$work/$1
+  [ "$side" = reference ] && dir=$reference_build
   local files=()
   mkdir -p "$dir"
   if [ -f "$source/rtl/files.f" ]; then
@@ -66,7 +70,7 @@ build() {  # build SIDE SOURCE
   echo "$sums" > "$dir/inputs.sha1"
 }
 
-rm -rf "$work/reference/traces" "$work/candidate/traces"
+rm -rf "$work/traces"
 echo "building the reference and candidate benches in $work"
 build reference "$reference"
 build candidate "$candidate"
@@ -83,9 +87,11 @@ for run in $runs; do
   esac
   name=${run//[:+,]/_}
   for side in reference candidate; do
-    dir=$work/$side/traces/$name
+    dir=$work/traces/$side/$name
+    binary=$work/candidate/obj/agung_tcr_tb
+    [ "$side" = reference ] && binary=$reference_build/obj/agung_tcr_tb
     mkdir -p "$dir"
-    "$work/$side/obj/agung_tcr_tb" "+test=$case_name" "${extra[@]}" "+case_root=$case_root" \
+    "$binary" "+test=$case_name" "${extra[@]}" "+case_root=$case_root" \
       "+period_ns=1" "+trace_dir=$dir" > "$dir.log" 2>&1
     status=$?
     last=$(grep -v -E '^- ' "$dir.log" | grep -v -E '^\s*$' | tail -n 1)
@@ -95,8 +101,8 @@ for run in $runs; do
       continue 2
     fi
   done
-  ref_dir=$work/reference/traces/$name
-  cand_dir=$work/candidate/traces/$name
+  ref_dir=$work/traces/reference/$name
+  cand_dir=$work/traces/candidate/$name
   count=$(ls "$ref_dir" | wc -l)
   if [ "$count" -ne 9 ] || [ "$(ls "$cand_dir" | wc -l)" -ne 9 ]; then
     echo "$run: expected 9 traces (the top, four lanes and their core clocks in idle) on each side, the reference has $count"
