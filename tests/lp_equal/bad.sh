@@ -6,7 +6,7 @@
 #
 # Each line of CHANGES holds NAME, FILE, FROM, TO and RUNS, separated by tabs: in the
 # copy, FILE (under the candidate) has its one occurrence of the text FROM replaced by
-# TO (where \n stands for a new line), and run.sh then compares the reference with the
+# TO (where \n stands for a new line in both), and run.sh then compares the reference with the
 # copy over RUNS. The lines of one NAME make one change together, with the last line's
 # RUNS. Exit 0 only when every change makes
 # a trace differ while both benches pass.
@@ -45,13 +45,13 @@ check() {  # check NAME: make the change in a copy and compare; writes NAME.verd
     runs=$these_runs
     if ! python3 - "$copy/$file" "$from" "$to" <<'PY'
 import sys
-path, old, new = sys.argv[1:]
+path, old, new = (arg.replace("\\n", "\n") for arg in sys.argv[1:])
 text = open(path).read()
 count = text.count(old)
 if count != 1:
     print(f"{path}: the text to change occurs {count} times, not once")
     sys.exit(1)
-open(path, "w").write(text.replace(old, new.replace("\\n", "\n")))
+open(path, "w").write(text.replace(old, new))
 PY
     then
       made=0
