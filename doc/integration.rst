@@ -445,7 +445,11 @@ top's own cells                            24.33 mW         21.42 mW
 SRAM model power, each of four (not a      5.57 mW + 5 mW   5.57 mW + 5 mW
 goal)
 block in idle                              2.68 mW          2.00 mW
+static drop, top plus lane, VSS / VDD      2.19% / 1.98%    2.13% / 1.94%
 ========================================== ================ ================
+
+Release 1.1's figures are from run signoff-005, release 1.3's from its clean
+build (run signoff-006).
 
 The savings come from clock gates inside both levels, at the register banks
 that load on a condition. They change nothing at the pins. The lane's
@@ -478,17 +482,16 @@ SDC         constraints for each mode, functional and shift
 Open items
 ----------
 
-Releases 1.0, 1.1 and 1.2 read SIGNOFF PASS at both levels from the clean
-rebuild of run signoff-005. Release 1.3's lane reads SIGNOFF PASS in its
-development build (run power-002), and its top every check but ``levels``,
-whose lane run is to be repeated. ``signoff/pending`` is empty. These remain, none of them a
+Releases 1.0 to 1.3 read SIGNOFF PASS at both levels from the clean rebuild
+of run signoff-006, and release 1.3's release bars pass at both levels
+there. ``signoff/pending`` is empty. These remain, none of them a
 sign-off item:
 
 ========================== ============================================ ===========================
 item                       figure                                       where
 ========================== ============================================ ===========================
-release 1.3                the clean rebuild of all four releases and   README, Releases
-                           the release bars of release 1.3 have not run
+build time                 ``make signoff`` took 4 h 20 min for four    runs/signoff-006-release-1.3.rst
+                           releases, with release 1.3's bars beside it
 bump map                   the IR figures rest on an assumed 43.2 um    runs/top-005-ir-grid.rst
                            lattice
 top mutants at draws 1, 2  25 of 30 caught, against 26 (the default     doc/verification.rst,

@@ -785,7 +785,8 @@ Where the power goes
 
 Split by class from the sign-off runs' cell tables
 (``flow/lowpower/power_split.py``; release 1.1 from run signoff-005, release
-1.3 from the development build's whole runs of run power-002):
+1.3 from the development build's whole runs of run power-002, whose final
+DEFs and power figures the clean build of run signoff-006 gave again):
 
 ======================= ========= ========= ========= =========
 class (mW)              lane 1.1  lane 1.3  top 1.1   top 1.3

@@ -393,3 +393,99 @@ same scores as above, 28 of 30 and 20 of 20 in the lane, 29 of 30 and 20 of
 in control logic, and draw 2 catches 25 of 30, one below the bar, as for
 release 1.1 and with survivors of the same kinds. The lane's draws 1 and 2
 were not run at the grade.
+
+The low-power release
+---------------------
+
+Release 1.3 changes the RTL of release 1.1 by the patches of ``lowpower/``
+(clock gates at register banks, ``ctl_phase[11:0]`` tied to 0), applied after
+those of ``eco/`` to a copy of the sources (``make lp-source``). Its bench,
+cases and run list are release 1.1's, locked as they are. The figures below
+were measured on that copy in the development build:
+
+============================== ============================= ==================
+check                          result                        bar
+============================== ============================= ==================
+bench, 12 runs (``make         12 passed, 5.9 s              all pass
+lp-bench``)
+idle-gate check                pass                          pass
+``symbols_per_kcycle``         4,501                         at least 4,500
+timing loop latency (``make    13 cycles                     at most 14
+lp-latency``)
+phase loop latency             15 cycles at the workload's   at most 16
+                               rate
+four-state reset simulation    pass, with and without the    pass
+(``make lp-xcheck``)           ADC resets first
+ports equal to release 1.1     12 of 12 runs, 3,824 windows  every run
+(``make lp-equal``)            of 256 cycles
+============================== ============================= ==================
+
+The port comparison (``tests/lp_equal``) plays every bench run on release
+1.1's RTL and on release 1.3's, with probes bound into the top and into each
+lane. Each probe folds its level's outputs into a hash on every clk_core
+cycle, and for a lane also the inputs that the top drives it with, except
+``ctl_phase[11:0]``, which release 1.3 ties to 0 and no lane reads. The
+hashes are compared once every 256 cycles. A fifth probe in each lane counts
+the edges of the lane's gated core clock in the cycles in which the lane has
+had its core enable low, both resets high and no ADC reset in its status for
+eight cycles; release 1.1 must read none, and the counts must be equal. The
+comparison covers the cycles that the bench does not check, such as the
+blocks that the top discards after a core reset, and it is how the patches'
+claim that the ports behave cycle for cycle as in release 1.1 was tested. It
+is a simulation over the bench's stimulus, not a proof.
+
+``make lp-equal-bad`` makes each change of
+``tests/cases/lp_equal/changes.txt`` in a copy of release 1.3 and requires
+the comparison to find it. The changes are the four survivors of the
+sign-off's mutant check on the lane of release 1.3 (run signoff-006) that
+are not equivalent by construction, made in the source and so in every
+instance:
+
+========================================= ======================================== ==========================
+survivor                                  change                                   found in
+========================================= ======================================== ==========================
+tick gate's enable without ``rst``        ``.enable (tick)``                       core-reset run, lane 0,
+(control draw)                                                                     cycle 23,040
+``parity_line_q`` reset value, bit 1      reset to ``4'b0010``                     core-reset run, lane 0,
+(all modules)                                                                      first window
+ADC reset stretch ``stretch_q[1]`` stuck  the ADC-side reset synchronizer without  ADC-reset run, lane 0,
+at 0 (control draw)                       its stretch                              first window
+core gate's enable with                   ``enable_q[EN_CORE] | 1'b1 | ...``       idle run, lane 0: 3,272
+``rst_core_early`` stuck at 1 (control                                             edges in 3,272 idle cycles
+draw)                                                                              against none
+========================================= ======================================== ==========================
+
+The fifth survivor, a reset value of output 2's Farrow ``t_q``, is
+multiplied by ``mu_q``, which resets to 0, and is equivalent by
+construction, as in releases 1.1 and 1.2. Run with the held-open copy as its
+reference, the comparison also stops on the reference's own idle edges
+(``the reference's lane clocked its core branch in idle``).
+
+The sign-off's bench, coverage and mutant checks ran on both configurations
+of release 1.3 in its clean build (run signoff-006), at the default draw:
+
+============================== ============================= ==================
+check                          result                        bar
+============================== ============================= ==================
+lane mutants                   28 of 30, 17 of 20            26 of 30, 14 of 20
+top mutants                    30 of 30, 19 of 20 (one more  26 of 30, 14 of 20
+                               proved equivalent)
+lane coverage                  100% of lines and branches    90% of each
+top coverage                   99.2% of lines, 97.5% of      90% of each
+                               branches
+``gatesim``, each level        24 of 24: the 12 runs on the  pass
+                               synthesized and final
+                               netlists
+============================== ============================= ==================
+
+The lane's five survivors are listed in the table above with the changes
+that the port comparison finds. The top's survivor is release 1.1's own
+logic: in delay line 1 the packing word also loads on the cycle in which a
+new epoch loads the line's first symbol index (``epoch_start`` stuck at 0 in
+the condition of ``pack_q``). The same change made in every line's source
+was not found by the port comparison over all twelve runs either
+(``LP-EQUAL PASS``, run by hand on a copy with the change). By reading, the
+bytes that it changes are slots below the new first index in the word that
+the line writes next, and the reads of the line start at that index. It is
+listed as a miss, not proved equivalent. The top's draws 1 and 2 were not
+run at release 1.3.

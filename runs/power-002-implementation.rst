@@ -40,8 +40,8 @@ t7       a leg's last buffer also tried in BUFx3 to BUFx5             lane 0's l
                                                                       to +3.7 ps routed; skew 68.8 ps; own cells 21.42 mW; whole
                                                                       run: every check passes but ``levels``, which found the lane's
                                                                       run older than the copy without patch 16 (the bench reads the
-                                                                      top's sources too); the lane's run was being repeated at the
-                                                                      end of this record, and the top's whole run is still to run
+                                                                      top's sources too); the clean build of run signoff-006 gave
+                                                                      the same final DEFs of both levels and SIGNOFF PASS on both
 ======== ============================================================ ==============================================================
 
 Causes and fixes
@@ -140,5 +140,7 @@ Not checked or left out
 - No share of power per gate: the lane's RTL share is l1 against l4, and
   the top is compared with release 1.1 only as a whole.
 - The SRAM clocks are not gated, so no estimate of that saving is given.
-- The release's RTL is not proved equal to release 1.1's: the bench and
-  port traces taken when the patches were written stand for it.
+- The release's RTL is not proved equal to release 1.1's. ``make lp-equal``
+  compares the ports of the top and of each lane with release 1.1's cycle for
+  cycle over every bench run (``doc/verification.rst``), which is a
+  simulation, not a proof.

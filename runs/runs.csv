@@ -52,3 +52,22 @@ signoff-005 lane 1.1,17739 cells 3269 flops (patched; layout is 1.0's plus 24 ce
 signoff-005 top 1.1,32584 cells 4733 flops (1.1 lanes as routed views),5185x516,16_fill (1.0 layout; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-005-release-1.2.rst
 signoff-005 lane 1.2,17735 cells 3269 flops,1050x342,14_final (grade; SIGNOFF PASS),0,0,15.1,5.3,5.3,0,0,3197.4,61.6,signoff-005-release-1.2.rst
 signoff-005 top 1.2,32718 cells 4733 flops (grade lanes as routed views),5185x516,16_fill (grade with clk_test legs retimed; SIGNOFF PASS; clk_test within -3.4 to +8.1 ps),0,0,17.0,9.9,9.9,0,0,6117.4,,signoff-005-release-1.2.rst
+power-002 l1 lane,release 1.1 RTL (synthesis with a price on power),1050x342,14_final (power check alone: 12.457 mW),,,,,,0,,,,power-002-implementation.rst
+power-002 l2 lane,patches 01 and 02,1050x342,14_final (threshold voltages after routing: 10.664 mW; recovery kept the routed slack; worst hold +6.9 ps),0,0,22.1,,,0,,,,power-002-implementation.rst
+power-002 l3 lane,patches 01 and 02,1050x342,14_final (recovery keeps 10 ps and the boundary cones; whole sign-off: all but rtl pass),,,,,,0,0,,,power-002-implementation.rst
+power-002 l4 lane,16110 cells 3269 flops (FIFO words as one packed vector),1050x342,14_final (whole sign-off; SIGNOFF PASS; 10.769 mW),0,0,16.2,6.1,6.1,0,0,2867.8,55.3,power-002-implementation.rst
+power-002 t1 top,patches 11 to 18 (on l2's lane),5185x516,13_global_route (one track of overflow at SRAM 1's east edge),,,,,,1,not run,,,power-002-implementation.rst
+power-002 t2 top,patches 11 to 18,5185x516,16_fill (M6 free over the SRAMs; own cells 20.79 mW from the cell table),,,,,,0,,,,power-002-implementation.rst
+power-002 t3 top,patches 11 to 18 (on l4's lane),5185x516,13_global_route (one track of overflow above SRAM 1),,,,,,1,not run,,,power-002-implementation.rst
+power-002 t4 top,patches 11 to 18,5185x516,16_fill (route adjustment 0.10; hierarchy clk_core skew 106.8 ps; worst hold +9.5 ps),0,0,10.0,,,0,0,,,power-002-implementation.rst
+power-002 t5 top,patches 11 to 18,5185x516,16_fill (release 1.1 tree buffers; hierarchy skew 134.8 ps),,,,,,0,,,,power-002-implementation.rst
+power-002 t6 top,30366 cells 4637 flops (patches 11 to 18 but 16),5185x516,16_fill (whole sign-off: 29 checks pass; clk_test at lane 0 +13.3 ps routed),,,,,,0,0,,,power-002-implementation.rst
+power-002 t7 top,30366 cells 4637 flops (low-power lanes as routed views),5185x516,16_fill (leg buffers BUFx3 to BUFx5 allowed; whole sign-off: all but levels pass; own cells 21.42 mW),0,0,16.6,9.2,5.1,0,0,5732.4,73.3,power-002-implementation.rst
+signoff-006 lane,17648 cells 3267 flops,1050x342,14_final (clean rebuild of 1.0 from bacd9ce; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3138.5,60.5,signoff-006-release-1.3.rst
+signoff-006 top,32584 cells 4733 flops (lanes as routed views),5185x516,16_fill (clean rebuild of 1.0; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-006-release-1.3.rst
+signoff-006 lane 1.1,17739 cells 3269 flops (patched; layout is 1.0's plus 24 cells),1050x342,14_final (ECO; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3141.0,60.6,signoff-006-release-1.3.rst
+signoff-006 top 1.1,32584 cells 4733 flops (1.1 lanes as routed views),5185x516,16_fill (1.0 layout; SIGNOFF PASS),0,0,30.3,9.5,9.0,0,0,6127.6,74.4,signoff-006-release-1.3.rst
+signoff-006 lane 1.2,17735 cells 3269 flops,1050x342,14_final (grade; SIGNOFF PASS),0,0,15.1,5.3,5.3,0,0,3197.4,61.6,signoff-006-release-1.3.rst
+signoff-006 top 1.2,32718 cells 4733 flops (grade lanes as routed views),5185x516,16_fill (grade; SIGNOFF PASS),0,0,17.0,9.9,9.9,0,0,6117.4,74.3,signoff-006-release-1.3.rst
+signoff-006 lane 1.3,16110 cells 3269 flops (low-power patches),1050x342,14_final (low power; SIGNOFF PASS; 10.769 mW),0,0,16.2,6.1,6.1,0,0,2867.8,55.3,signoff-006-release-1.3.rst
+signoff-006 top 1.3,30366 cells 4637 flops (low-power lanes as routed views),5185x516,16_fill (low power; SIGNOFF PASS; own cells 21.416 mW),0,0,16.6,9.2,5.1,0,0,5732.4,73.3,signoff-006-release-1.3.rst
