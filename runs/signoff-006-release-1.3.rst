@@ -28,7 +28,7 @@ tcr_lane_1100          SIGNOFF PASS, 28 passed              SIGNOFF PASS, 29 pas
 tcr_lane_low_power     SIGNOFF PASS, 28 passed              SIGNOFF PASS, 29 passed
 agung_tcr              SIGNOFF PASS, 29 passed              SIGNOFF PASS, 30 passed
 agung_tcr_eco          SIGNOFF PASS, 29 passed              SIGNOFF PASS, 30 passed
-agung_tcr_1100         SIGNOFF PASS, 30 passed              still running when this was written
+agung_tcr_1100         SIGNOFF PASS, 30 passed              SIGNOFF PASS, 31 passed
 agung_tcr_low_power    SIGNOFF PASS, 30 passed (levels on   SIGNOFF PASS, 31 passed (record and
                        the low-power lane's run)            levels included)
 ====================== ==================================== ====================================
@@ -38,10 +38,8 @@ final DEFs against signoff-005's sums (``runs/1.3/earlier-releases.sha1``),
 every whole sign-off run and every project script of the four releases
 passed. The release bars of release 1.3 exited 0 on both levels. Of the six
 earlier configurations' bars, which ran three at a time from 16:51 with the
-project's CI run beside them, five read SIGNOFF PASS by 18:01 (``record``
-and ``levels`` included); the grade top's was still running when this
-record was written, and its verdict is not part of this run. Its database
-is signoff-005's, byte for byte, on which it read SIGNOFF PASS (31 passed).
+project's CI run beside them, all six read SIGNOFF PASS (``record`` and
+``levels`` included), the last at 18:26, and that make exited 0.
 
 The same build, figure for figure
 ---------------------------------
@@ -109,7 +107,7 @@ project scripts of the four releases            2 h 0 min          3 makes, with
                                                                    for 64 min
 ``make signoff`` in all                         4 h 20 min
 ``make release-lp`` (release 1.3's two bars)    1 h 4 min          one run, 5 threads
-bars of releases 1.0 to 1.2, five of six        1 h 10 min         3 runs, 5 threads each,
+bars of releases 1.0 to 1.2, six                1 h 35 min         3 runs, 5 threads each,
                                                                    CI beside them
 =============================================== ================== ==========================
 
