@@ -1,8 +1,9 @@
 Release 1.1 ECO
 ===============
 
-Release 1.1 fixes three faults of release 1.0 against the specification's
-reset rules, as a functional ECO on the routed lane of release 1.0. The RTL,
+Release 1.1 fixes four faults of release 1.0 against the specification's
+reset, idle and acquisition rules, as a functional ECO on the routed lane of
+release 1.0. The RTL,
 testbench and scripts of release 1.0 stay as they are, so ``make`` still
 rebuilds the 1.0 database from which the ECO starts. The patches here are
 applied to a copy of the sources, the lane is synthesized again from that
@@ -28,6 +29,15 @@ The faults
    after the release with their frame flags, and the acquisition could pair
    those stale markers. The ADC side's reset, as the core side sees it, now
    clears every frame flag in the pipeline and ``smp_frame``.
+4. A frame flag that was inside a lane when idle began was counted as a
+   marker after idle. The blocks left in the pipeline kept their flags
+   through idle, and the word held in the capture register while the ADC
+   gate was shut was written with its flag as the first word after idle, so
+   the acquisition could pair a marker from before idle with the other
+   lanes' new ones. The pipeline's flags are now also cleared while the ADC
+   gate is shut and while an overflow or underflow shows in the lane's
+   status, whose words are out of order, and the held word is written
+   without its flag.
 
 The specification's changes are in the interface page (Resets, "rst_core_n
 alone", "rst_adcN_n alone while running", "rst_adcN_n alone in idle") and the
@@ -40,18 +50,22 @@ Patches
 
 Each patch applies with ``patch -p1`` to a copy of the project, in this order.
 
-========================================== ===== =========================================================
-patch                                      fault change
-========================================== ===== =========================================================
-01-core-reset-restarts-fifo.patch          1     ``u_adc_core_reset``, a two-stage synchronizer of ``~rst_core_n`` on clk_adc in
-                                                 ``lane_control``; its output clears the FIFO's write pointer and opens the ADC gate
-02-status-follows-adc-reset-in-idle.patch  2     ``lane_status[1]`` added to the core gate's enable
-03-adc-reset-clears-frame-flags.patch      3     a ``flush`` input to ``lane_interp`` and ``lane_ted``, from ``adc_in_reset``, that
-                                                 clears ``next_frame_q``, ``current_frame_q``, ``frame_line_q``, ``frame_q`` and
-                                                 ``smp_frame``
-========================================== ===== =========================================================
+============================================ ===== =========================================================
+patch                                        fault change
+============================================ ===== =========================================================
+01-core-reset-restarts-fifo.patch            1     ``u_adc_core_reset``, a two-stage synchronizer of ``~rst_core_n`` on clk_adc in
+                                                   ``lane_control``; its output clears the FIFO's write pointer and opens the ADC gate
+02-status-follows-adc-reset-in-idle.patch    2     ``lane_status[1]`` added to the core gate's enable
+03-adc-reset-clears-frame-flags.patch        3     a ``flush`` input to ``lane_interp`` and ``lane_ted``, from ``adc_in_reset``, that
+                                                   clears ``next_frame_q``, ``current_frame_q``, ``frame_line_q``, ``frame_q`` and
+                                                   ``smp_frame``
+05-idle-clears-frame-flags.patch             4     ``frame_flush`` in ``lane_control`` (``adc_in_reset``, the ADC gate's
+                                                   acknowledgement low, or the overflow or underflow status bit) drives ``flush``;
+                                                   ``adc_open_late``, the ADC gate's enable one free clk_adc cycle late, masks the
+                                                   frame flag of the word that the FIFO writes
+============================================ ===== =========================================================
 
-The bench's changes for the new cases are in the later patches, with their
+The bench's changes for the new cases are in patches 04 and 06, with their
 own description at the head of each.
 
 The change in the layout
@@ -71,15 +85,24 @@ fault cells added                                              rewired
       gate's enable
 3     9 AND2 gates, one ahead of each frame flag               D of the nine frame-flag registers through an AND2
                                                                each with the QN of ``adc_in_reset``
+4     1 scan flop (``u_control/adc_open_late``), 1 AND4 for    the fault-3 AND2 gates' second input from the AND4
+      the flush, 1 OR2 on the capture register's frame flag    (``adc_in_reset``'s QN, the acknowledgement, and the
+                                                               QN of ``lane_status[2]`` and ``[3]``); the frame
+                                                               bit of the eight FIFO word muxes from the OR2 (the
+                                                               flag, which the muxes take inverted, or the late
+                                                               flop's QN); the end of scan chain 3
 ===== ======================================================== ===================================================
 
-In all, 24 cells are added (2 flops, 3 inverters, 17 AND2 and 2 OR2), none
-is removed or resized, and the nets on the new cells' pins, 49 of them, are
-routed again. The first sign-off run counted 50 nets rerouted, the 49 and one
-neighbour that the detailed router moved, so the goal allows 50. The new flops take their clock from the free clk_adc leaf of
-the ADC-enable synchronizer and join the end of scan chain 3 (366 flops,
-368 after the ECO). Their first stage takes the inverted pin from the core
-reset synchronizer's own inverter, so no new path leaves the pin.
+In all, 27 cells are added (3 flops, 3 inverters, 17 AND2, 3 OR2 and 1
+AND4), none is removed or resized, and the nets on the new cells' pins, 57
+of them, are routed again. The sign-off command counts 58 nets rerouted,
+the 57 and one neighbour that the detailed router moved, so the goal allows
+58. The new flops take their clock from the free
+clk_adc leaf of the ADC-enable synchronizer and join the end of scan chain 3
+(366 flops, 369 after the ECO). The core reset synchronizer's first stage
+takes the inverted pin from the core reset synchronizer's own inverter, so
+no new path leaves the pin, and the late flop takes the ADC-enable
+synchronizer's output from its own inverter.
 
 The ECO stages
 --------------

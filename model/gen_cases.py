@@ -84,6 +84,13 @@ FIRST_KEPT_WORD = 4
 EDGE_MARGIN_PS = 200
 POINTER_WRAP = 16
 
+# Leaving idle, the acquisition starts about 22 cycles after the RUN = 1 event, once
+# every lane acknowledges its open ADC gate. The entry into idle is read 300 cycles
+# after the RUN = 0 event and needs 100 quiet cycles, so idle lasts longer than that.
+WAKE_CYCLES = 22
+WAKE_LEAD_CYCLES = 60
+IDLE_HOLD_CYCLES = 400
+
 
 def set_periods(core_ps, adc_ps):
     global CORE_PERIOD_PS, ADC_PERIOD_PS, ADC_EDGE_PS, MARGIN_BLOCKS, POWER_ON_START
@@ -402,6 +409,55 @@ class Case:
         first, last, dropped = window(leave)
         self.start_acquisition(first, last)
         return enter, leave
+
+    def idle_stale_sweep(self, lane, nominal, offsets_ps, frames):
+        """Idle entries, frames frames apart, each with one lane's marker edge offset_ps
+        after the start of the RUN = 0 event's cycle.
+
+        The lane's markers come after the other lanes' of the same frame. With the edge
+        a little before the write, the marker block is still in the lane's pipeline when
+        its core gate closes, and with the edge late in the span it is the word held in
+        the capture register when the ADC gate closes. Leaving idle, the other lanes'
+        next markers come WAKE_LEAD_CYCLES into the new acquisition, so a stale marker of
+        the lane from before idle would pair with them.
+        """
+        marks = [b // 2 for b in self.markers[lane] if b // 2 >= word_at_cycle(nominal)]
+        others = [b // 2 for other in range(4) if other != lane for b in self.markers[other]]
+        entries = []
+        for number, offset in enumerate(offsets_ps):
+            marker = marks[number * frames]
+            edge = marker * ADC_PERIOD_PS + ADC_EDGE_PS
+            enter = (edge - offset + CORE_PERIOD_PS // 2) // CORE_PERIOD_PS
+            lead = WAKE_CYCLES + WAKE_LEAD_CYCLES
+            later = min(word for word in others if cycle_at_word(word) - lead >= enter + IDLE_HOLD_CYCLES)
+            leave = cycle_at_word(later) - lead
+            first = block_at_cycle(leave)
+
+            # the same pairing wherever the acquisition starts before the other lanes' markers
+            outcomes = set()
+            for start in range(first - 2 * FIFO_WORDS, 2 * later - 2 * FIFO_WORDS):
+                found = tcr_model.acquire(self.markers, start)
+                outcomes.add(None if found is None else (found[1], tuple(found[2]), tuple(found[3])))
+            if len(outcomes) != 1 or None in outcomes:
+                raise ValueError("%s: the acquisition after idle entry %d is ambiguous" % (self.name, number))
+
+            # a stale marker of the lane, anywhere ahead of the other lanes' markers, pairs otherwise
+            found = tcr_model.acquire(self.markers, first)
+            for block in range(first, 2 * later):
+                stale = [list(blocks) for blocks in self.markers]
+                stale[lane] = sorted(stale[lane] + [block])
+                paired = tcr_model.acquire(stale, first)
+                if paired is not None and paired[1:] == found[1:]:
+                    raise ValueError("%s: a stale marker of lane %d would not change the pairing after idle entry %d"
+                                     % (self.name, lane, number))
+
+            self.add(KIND_IDLE, 0, enter)
+            self.add(KIND_QUIET, 0, enter + 64)
+            self.cut(block_at_cycle(enter))
+            self.add(KIND_RUN, 0, leave)
+            self.start_acquisition(first, first)
+            entries.append((enter, edge - enter * CORE_PERIOD_PS, leave))
+        return entries
 
     def config_write(self, cycle, address, data):
         self.add(KIND_CONFIG, address, cycle, data)
@@ -778,6 +834,19 @@ def capture():
     return case
 
 
+def idle_stale():
+    # Lane 0's ADC is 40 words late, so its markers come 80 blocks after the others'
+    # and it is the reference lane. Eleven idle entries sweep lane 0's marker edge from
+    # 2 ns before the RUN = 0 event's cycle to 8 ns after it, in steps of 1 ns.
+    skew_words = (40, 0, 0, 0)
+    case = Case("idle_stale", 26000, dict(BASE, seed=85, frame_target=4000, skew_words=skew_words,
+                                          frame_offset_words=frame_offset(skew_words), ppm=-8.0, start_error=0.5,
+                                          drift=(0.02, -0.04, 0.0, 0.05), carrier_phase=-0.6, carrier_offset_hz=110e3))
+    case.power_on()
+    case.idle_stale_sweep(0, 1500, range(-2000, 8001, 1000), 5)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -795,6 +864,7 @@ RUNS = {
     "config": config,
     "taps": taps,
     "capture": capture,
+    "idle_stale": idle_stale,
     "reach": reach,
 }
 

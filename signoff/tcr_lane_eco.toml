@@ -9,17 +9,17 @@ def = "build/eco/tcr_lane/final.def"
 gds = "build/eco/tcr_lane/final.gds"
 
 # The ECO keeps the outline, the pins, every start cell in its place and the clock
-# tree, but for its two new flops, which hang on a free clk_adc leaf of that tree.
+# tree, but for its three new flops, which hang on a free clk_adc leaf of that tree.
 [frozen]
 start = "build/tcr_lane/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_control/u_adc_core_reset/stage*"]
-reason = "the ECO adds the two flops of the core reset's clk_adc synchronizer to the tree's leaf of the ADC-enable synchronizer"
+except = ["u_control/u_adc_core_reset/stage*", "u_control/adc_open_late*"]
+reason = "the ECO adds the two flops of the core reset's clk_adc synchronizer and the late copy of the ADC gate's enable to the tree's leaf of the ADC-enable synchronizer"
 
 # the ECO's own targets, as the ECO page states them
 [[goal]]
 figure = "cells_added"
-max = 24
+max = 27
 
 [[goal]]
 figure = "cells_removed"
@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 58
 
 [[mode]]
 name = "func"
