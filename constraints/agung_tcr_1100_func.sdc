@@ -24,9 +24,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so it gets twice the margin.
+# The SRAM has a typical view only, so it gets twice the margin: its delays are derated
+# by 10% early and late, and its setup and hold checks (50 ps in the view) by 10% up, to
+# 55 ps. A check is scaled by -cell_check alone, and a factor below 1 would shrink it.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # drivers and loads
 # The equalizer abuts the north edge, and the configuration master and the ADC receivers

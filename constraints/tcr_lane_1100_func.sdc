@@ -34,10 +34,18 @@ if {[info commands at_mean_arrival] eq ""} {
 }
 
 # ADC capture
-# The top's ADC pins change 150 ps to 1000 ps after its clk_adcN pin. On the way to our
-# pins the clock passes the test mux (up to 40 ps) and the data a buffer (5 to 30 ps), so
-# against our clk_adc pin the data can come 150 + 5 - 40 = 115 ps early at the least, and
-# 1000 + 30 ps late plus 20 ps of routing at the most. We take 110 ps and 1050 ps.
+# The top's ADC pins change 150 ps to 1000 ps after its clk_adcN pin. The minimum here
+# takes the clock's way to our pin as 40 ps (the test mux) and the data's as 5 to 30 ps (a
+# buffer), so that against our clk_adc pin the data comes 150 + 5 - 40 = 115 ps early at
+# the least, and 1000 + 30 ps late plus 20 ps of routing at the most. We take 110 ps and
+# 1050 ps. The routed tops deliver a later clock: their part of the clock path, from the
+# clk_adcN port through the root mux and the top's buffers to our pin, is 65 to 100 ps at
+# SS (release 1.1: the earliest capture sink 117.8 ps from our pin, and 182.4 ps for lanes
+# 0 to 2 and 216.9 ps for lane 3 from the top's port), so at our pins the data can come
+# only about 55 ps after the clock, not 110. The top closes that difference itself with
+# ADC-capture hold buffers on its own side, which its sign-off and the flat timing time.
+# This minimum therefore does not describe the window that the top delivers: a lane
+# closed again alone against it meets it and leaves that hold to the top.
 set adc_inputs [get_ports {adc_data[*] adc_frame}]
 set_input_delay -clock clk_adc -max 1050 $adc_inputs
 set_input_delay -clock clk_adc -min 110 $adc_inputs

@@ -167,3 +167,7 @@ grade-plan-paths:
 	  flow/grade/paths.sh top SS $(GRADE_PLAN)/flat_SS.csv
 	$(PYTHON) flow/grade/classify_paths.py --part lane=$(GRADE_PLAN)/lane_SS.csv --part flat=$(GRADE_PLAN)/flat_SS.csv \
 	  --out $(GRADE_PLAN)/classes.csv
+
+.PHONY: sram-checks-1100
+sram-checks-1100: grade-top
+	$(GRADE_MAKE_CALL) sram-checks

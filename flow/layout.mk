@@ -534,3 +534,15 @@ scan-sim-bad: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) $(TOP_BUILD)/chains.txt $
 	  --out $(SCAN_SIM_DIR)/bad/agung_tcr --expect $(SCAN_CASE)/top_bad.expected \
 	  | tee $(SCAN_SIM_DIR)/bad/agung_tcr.txt || status=1; \
 	exit $$status
+
+# The worst functional paths into the SRAM's inputs at SS (setup) and FF (hold), with
+# the library check time that the constraints' derate gives
+.PHONY: sram-checks
+sram-checks: $(TOP_BUILD)/final.spef
+	@mkdir -p $(TOP_BUILD)/logs
+	@for corner in SS FF; do \
+	  SRAM_CHECK_CORNER=$$corner SRAM_CHECK_DIR=$(TOP_BUILD)/reports TOP_BUILD=$(TOP_BUILD) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	    TOP_SDC_FUNC=$(TOP_SDC_FUNC) $(PNR) -exit flow/measure/sram_checks.tcl > $(TOP_BUILD)/logs/sram_checks_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/logs/sram_checks_$$corner.log; exit 1; }; \
+	  grep -h '^sram check' $(TOP_BUILD)/logs/sram_checks_$$corner.log; \
+	done

@@ -182,7 +182,7 @@ check-power-split-bad:
 	done
 
 # The final DEFs of releases 1.0, 1.1 and 1.2 must come out of a rebuild as in run
-# signoff-005, whose sums runs/1.3/earlier-releases.sha1 holds. The changed case must
+# signoff-007, whose sums runs/1.3/earlier-releases.sha1 holds. The changed case must
 # fail.
 .PHONY: check-earlier-releases check-earlier-releases-bad
 check-earlier-releases:
@@ -219,3 +219,7 @@ check-kept-outline-bad:
 	  --kept-outline tests/cases/kept_outline/wider.def --top-def tests/cases/measure/bad_cells_top.def \
 	  $(addprefix --lef ,$(MEASURE_KIT_LEFS)) --partition-lef tests/cases/measure/bad_partition.lef \
 	  --out $(LP_BUILD)/kept_outline/vt.csv
+
+.PHONY: sram-checks-lp
+sram-checks-lp: lp-top
+	$(LP_MAKE_CALL) sram-checks

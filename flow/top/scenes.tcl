@@ -45,8 +45,9 @@ set hold_trim_rounds 3
 #
 # The SRAM clock pins come off the tree while it is built and go back
 # through a buffer of their own on an early net of their gate's branch. The
-# offset is the aim at FF against the mean of the branch's registers, and
-# covers most of the SRAM's 50 ps input hold. The least delay of the buffer
+# offset is the aim at FF against the mean of the branch's registers. The
+# SRAM's input hold, 55 ps after the derate, asks for 34 ps; we aim at 30 ps
+# and leave the last few ps to the hold repair. The least delay of the buffer
 # rules out nets that could never reach the aim.
 set sram_clock_pins {rclk wclk}
 set sram_clock_offset 30
