@@ -113,7 +113,7 @@ copied from the registers when acquisition ends (the seeds need f before m0)
 and held for the whole tracking period. With the package shifts SP = 4, SI = 12, SD = 3 and
 the limit L = 2^20::
 
-    E(k)     = e0 + e1 + e2 + e3                 # 0 for k <= m0
+    E(k)     = e0 + e1 + e2 + e3                 # 0 for k <= m0, and el(k) is 0 for k <= m0 too
     mean(k)  = E(k) >> 2
     pterm(k) = sat((KP * E(k)) >> SP, L)
     iinc(k)  = (KI * E(k)) >> SI
@@ -157,7 +157,10 @@ for each lane, the blocks completed since that lane's last frame marker
 ends when every lane has shown a marker since it began and
 ``max B - min B <= SKEW_LIMIT_BLOCKS`` (105 at P = 10). The reference lane
 is the one with the smallest B (the lowest index among equals), and
-``dB(l) = B(l) - B(ref)``. The scheduler then advances all lanes together.
+``dB(l) = B(l) - B(ref)``. The counts are taken once the lanes are in
+lock-step, after the ticks already issued have landed, so dB is the markers'
+arrival skew in blocks to within one block, and the alignment follows from
+the dB that SKEW reports. The scheduler then advances all lanes together.
 
 The first tracking block m0 is the reference lane's block with marker index
 ``N_START`` (32). With ``K = (P - 1) * 2^24 + f``, each lane is seeded at
@@ -183,7 +186,11 @@ is written when its slot 7 is filled. Let C(l) be the index of the word
 that lane l is filling. All four rings are read at one common word index R,
 starting at ``Rstart = (max sfirst + 7) >> 3``. Word R is read when
 ``R + 2 <= C(l)`` for every lane, so a read never meets the write of the
-same address. If ``C(l) - R > 126`` for any lane, the ring would overwrite
+same address. R is the index of the next word to be read. A read also waits
+for the symbol stage, so it can come up to one word after ``R + 2 <= C(l)``
+first holds. Five cycles pass from a ring read to the ``eq_valid`` of the
+first word that holds its symbols: the SRAM read, the symbol buffer, two
+derotator stages and the framer. No other data-path latency is specified. If ``C(l) - R > 126`` for any lane, the ring would overwrite
 unread data, which is a loss of frame.
 
 Symbol words

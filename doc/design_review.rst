@@ -106,7 +106,7 @@ to P21). Those rows are covered by the release's runs
      - Any loss of frame returns the whole block to acquisition, in which
        each FIFO is read as fast as it fills and discarded. Tracking
        restarts from equal levels and the skew is measured again. The ADC
-       frame must be longer than 2,048 samples, which is stated as an
+       frame must be at least 2,120 samples long, which is stated as an
        assumption about the ADC.
      - ``reset_adc0`` to ``reset_adc3`` (each ADC reset alone in mid-traffic
        at the skew limit, with no overflow in the other lanes and bit-exact

@@ -350,9 +350,9 @@ SRAM model
 
 The SRAM is the kit's ``fakeregfile_128x64`` (8.36 x 33.6 um). It comes with
 a Liberty view at the typical corner only, so every timing run uses that view
-at SS and FF alike, and the constraints derate it by 10% early and late
-rather than the 5% of the cells. Its 50 ps input hold is taken as 55 ps in
-the specification (Clock trees). The power and IR checks count each SRAM as
+at SS and FF alike. The constraints derate its delays by 10% early and
+late, rather than the 5% of the cells, and its 50 ps setup and hold checks
+by 10% to 55 ps (specification, Clock trees). The power and IR checks count each SRAM as
 5 mW from the locked limits, not from a model. The kit has no layout of it,
 so the block's GDS holds an empty cell of that name (run top-003), and DRC
 and LVS do not see inside it. Every figure that rests on the SRAM is
@@ -367,8 +367,8 @@ The sequencer in ``tcr_config`` then closes or opens the clock gates in the
 order given on the interface page (Power states). In idle the ADC branches
 of all four lanes and all core branches are gated, and only the
 configuration logic, the synchronizers and the gate enables stay clocked.
-An ADC reset in idle opens the top's loop gate, and it stays open until the
-block leaves idle. ``eq_valid`` stays 0 from the start of idle entry until
+An ADC reset in idle opens the top's loop gate until two cycles after the
+lane's ADC-reset status bit falls. ``eq_valid`` stays 0 from the start of idle entry until
 the delay lines have filled again after leaving idle.
 
 Both the ADC clocks and clk_core must keep running through idle, because
@@ -386,10 +386,10 @@ markers of a head to mark the same sampling instant, and it measures how
 far apart they arrive in order to align the lanes. The markers may arrive
 up to 1,024 ADC samples apart, plus one ADC word of FIFO start offset.
 
-The ADC frame must be longer than 2,048 samples, twice that skew limit, so
-that markers of different frames cannot be paired. The block does not check
-this, and a shorter frame can give a wrong alignment without any error
-being flagged.
+The ADC frame must be at least 2,120 samples long: the markers' spread of
+1,044 samples, plus the pairing limit of 105 blocks and one block of
+measurement, in whole ADC words. The block does not check this, and a
+shorter frame can give a wrong alignment without any error being flagged.
 
 The 1,100 MHz grade
 -------------------

@@ -49,7 +49,8 @@ holds it while ``eq_valid`` is 0. A core reset clears it to 0.
 The configuration and status streams move a word in every cycle in which
 valid and ready are both 1. ``sts_valid`` and ``sts_data`` stay unchanged
 until the word is taken, and the two words of a read answer follow each
-other with ``sts_valid`` held high. With ``sts_ready`` held at 1, a read or a
+other with ``sts_valid`` held high. A ``cfg`` word may be withdrawn before it
+is taken, and only a word taken counts. With ``sts_ready`` held at 1, a read or a
 write packet takes four cycles from its header to the next header.
 
 Lane ports
@@ -138,7 +139,9 @@ first word  words   meaning
 
 The answer's header word holds the code in bits 31:24, the tag in 23:16,
 zero in 15:8 and the request's address in 7:0. A header with several faults
-gets the first of 0xE1, 0xE2, 0xE3 and 0xE4 that applies.
+gets the first of 0xE1, 0xE2, 0xE3 and 0xE4 that applies. Each error answer
+sets the one EVENTS bit of its code: 0xE1 bit 16, 0xE2 bit 17, 0xE3 and 0xE4
+bit 18.
 
 The decoder holds one answer at a time. ``cfg_ready`` is 0 while the core
 is in reset and while an answer is waiting on ``sts``, so a request that
@@ -156,7 +159,7 @@ address name           kind reset (P = 10)    fields
 ======= ============== ==== ================= ===============================================================
 0x00    ID             RO   0x7C52010A        bits 7:0 hold P
 0x01    CONTROL        RW   0x00000001        bit 0 RUN (1 run, 0 idle); bit 1 REACQUIRE, write 1 to restart acquisition, reads 0
-0x02    STATUS         RO                     bits 1:0 loop state, 3:2 power state, 7:4 marker seen per lane, 11:8 ADC gate enabled per lane, 15:12 ADC side in reset per lane, 16 drift trackers running
+0x02    STATUS         RO                     bits 1:0 loop state, 3:2 power state, 7:4 marker seen per lane (read 0xF from the end of acquisition until the next acquisition starts), 11:8 ADC gate enabled per lane, 15:12 ADC side in reset per lane, 16 drift trackers running
 0x03    EVENTS         RW1C 0                 bits 3:0 FIFO overflow per lane, 7:4 underflow, 11:8 delay-line overflow, 12 loss of frame, 16 unknown opcode, 17 reserved bits set, 18 bad address or read-only write
 0x04    NOM_STEP       RW   0x00999999        f, bits 23:0
 0x05    NOM_RATIO      RW   0x00008555        r0, bits 15:0
@@ -165,10 +168,10 @@ address name           kind reset (P = 10)    fields
 0x08    DRIFT_HOLD     RW   0x00000400        blocks of tracking before the drift trackers run, bits 15:0
 0x09    SKEW01         RO   0                 measured dB of lane 0 in bits 10:0, lane 1 in 26:16
 0x0A    SKEW23         RO   0                 lanes 2 and 3 likewise
-0x0B    DEPTH01        RO   0                 delay-line depth C(l) - R in words, 8-bit two's complement, lane 0 in bits 7:0, lane 1 in 23:16
+0x0B    DEPTH01        RO   0                 delay-line depth C(l) - R in words, where R is the index of the next word to be read, 8-bit two's complement, lane 0 in bits 7:0, lane 1 in 23:16
 0x0C    DEPTH23        RO   0                 lanes 2 and 3 likewise
 0x0D    ACQUISITIONS   RO   0                 acquisitions started since the last core reset, bits 15:0, wrapping
-0x0E    SLIP01         RO   0                 output samples lane 0 (bits 11:0) and lane 1 (27:16) gained on the NCO since the first tracking block, signed
+0x0E    SLIP01         RO   0                 the lane's output samples since the first tracking block less the NCO's, signed, lane 0 in bits 11:0, lane 1 in 27:16
 0x0F    SLIP23         RO   0                 lanes 2 and 3 likewise
 ======= ============== ==== ================= ===============================================================
 
@@ -177,8 +180,16 @@ are the integer parts of 1 - P/25 in 24 bits, 25/24 in UQ1.15 and
 -(r0^2/P) 2^15, computed in ``tcr_pkg``, so at P = 10 they are 10,066,329,
 34,133 and -3,555. LOOP_GAIN resets to KP 96, KI 64 and KD 112, and
 DRIFT_HOLD to 1,024. The loop state reads 0 (acquire), 1 (align, lock-step
-before the first tracking block) or 2 (track). The power state reads 0
-(run), 1 (entering idle), 2 (idle) or 3 (leaving idle).
+before the first tracking block) or 2 (track). In every power state but run
+the loop state reads 0. The power state reads 0 (run), 1 (entering idle), 2
+(idle) or 3 (leaving idle).
+
+NOM_STEP is supported from 2^21 to 2^24 - 2^21 - 1 (2,097,152 to
+14,680,063). Each block's carry is then 0 or 1 with the loop and drift terms
+at their limits of 2^20 each, which the datapath's arithmetic takes for
+granted. NOM_RATIO must describe the same ratio, r0 = P / (P - 1 + f / 2^24)
+in UQ1.15 as at reset, because the held-window rule of the datapath page
+rests on it.
 
 The loop copies NOM_STEP, NOM_RATIO, RATE_SLOPE, LOOP_GAIN and DRIFT_HOLD when
 each acquisition ends and keeps the copy until the next one. A write to any
@@ -214,16 +225,25 @@ of each other. The scheduler then advances all four lanes together (align),
 and the loop enters tracking at the reference lane's block 32 after its
 marker. The first output word follows once the delay lines have filled.
 While any lane reports an ADC reset or a sticky FIFO bit, the markers seen
-are cleared and acquisition cannot end.
+are cleared and acquisition cannot end. A lane clears every frame flag in
+its pipeline while its ADC side is in reset, while its ADC gate is shut and
+while its status shows an overflow or underflow, because the words around
+such a break are not the stream that follows it. No marker from before the
+break can then be paired after it.
 
-On a loss of frame, reads from the delay lines stop at once. Words already
-read still leave on ``eq_data``, and every word that leaves is a correct
-continuation of the stream. After the new acquisition, the stream starts
+On a loss of frame, REACQUIRE or RUN = 0, reads from the delay lines stop
+at once. Words already read still leave on ``eq_data``, and every word that
+leaves is a correct continuation of the stream. They are at most four (the
+read in flight and the up to 12 symbols of the symbol buffer, five symbols a
+word), and the last leaves within eight cycles of the loop leaving align or
+track. After the new acquisition, the stream starts
 again from the new alignment.
 
-The ADC frame must be longer than 2,048 samples, twice the skew limit, so
-that markers of different frames cannot be paired. This is an assumption about
-the ADC, not checked by the design.
+The ADC frame must be at least 2,120 samples long: the markers' spread of
+1,044 samples, plus the pairing limit of 105 blocks and one block of
+measurement, in whole ADC words. With a shorter frame the markers of
+neighbouring frames can be paired. This is an assumption about the ADC, not
+checked by the design.
 
 Resets
 ------
@@ -371,7 +391,7 @@ as given above.
      - unchanged, advanced as in acquisition
      - unchanged
    * - ``eq_valid``
-     - words already read leave within a few cycles of the loss of frame, then 0
+     - words already read, at most four, leave within eight cycles of the loss of frame, then 0
      - 0 until the new acquisition has filled the delay lines
    * - ``eq_data``
      - holds the last word
@@ -525,6 +545,10 @@ too.
   cycles after the release STATUS must show no lane in reset, power state 2
   and every ADC gate bit at 0. ``capture`` also runs an ADC reset whose first
   kept word carries the marker that the next acquisition pairs.
+* ``idle_stale``: eleven idle entries, with lane 0's marker edge from 2 ns
+  before the RUN = 0 write to 8 ns after it and the other lanes' next
+  markers 60 cycles into the acquisition after idle. Every new stream must
+  be the one that pairs the markers after idle.
 * ``config`` with ``+variant=test_mode``: STATUS, the FIFO's sticky bits and
   their clearing around ADC resets and a core reset, with ``clk_test`` at
   every root.
@@ -576,15 +600,20 @@ Entering idle:
 
 Leaving idle reverses the order: the top's gates, the lanes' core gates (each
 step four cycles), the ADC gates (waiting for every lane's acknowledgement),
-and then a new acquisition. Words read before step 1 still leave within a
-few cycles, and then ``eq_valid`` stays 0 until the new acquisition has
-filled the delay lines. A write of RUN during a transition is held and acted
-on when the transition ends.
+and then a new acquisition. Words read before step 1 still leave, at most
+four within eight cycles, and then ``eq_valid`` stays 0 until the new
+acquisition has filled the delay lines. A write of RUN during a transition is held and acted
+on when the transition ends. STATUS reads power state 1 from the write of
+RUN = 0 until the top's gates close and 2 from then on. Leaving idle it reads
+3 until every lane has acknowledged its ADC gate, then 0.
 
 The word that a lane captures on the last clk_adcN edge before its ADC gate
 closes is not written then. It is written on the first edge after the gate
-opens again, as the first word after idle, and is read and discarded in the
-acquisition like the rest. An ADC reset in idle drops it.
+opens again, as the first word after idle, without its frame flag, and is
+read and discarded in the acquisition like the rest. The lane also clears
+the frame flags of the blocks left in its pipeline while its ADC gate is
+shut, so neither the held word nor those blocks carry a frame flag into the
+acquisition after idle. An ADC reset in idle drops the held word.
 
 Top-internal boundaries
 -----------------------

@@ -503,13 +503,16 @@ LVT tables (20 ps input slew, first-level branch loads, no wires), and 25,
 33 and 18 ps at FF.
 
 The SRAM clock pins are hung on the register tree after clock tree
-synthesis, early enough at FF to cover the SRAM's input hold without
-buffers. The SRAM's Liberty is typical only, so its 50 ps hold is derated by
-10% to 55 ps. A launching flop gives 33 ps of clock-to-output at FF, 31 ps
-with OCV, so with 10 ps of uncertainty the SRAM clock must arrive at least
-55 + 10 - 31 = 34 ps ahead of the flops that drive its pins. We plan 35 ps.
-An offset set at SS would shrink by about 40% at FF, so it is set at FF.
-This figure, like all that rest on the SRAM's model, is an estimate.
+synthesis, early enough at FF to cover most of the SRAM's input hold. The
+SRAM's Liberty is typical only, so its 50 ps setup and hold checks are
+derated by 10% to 55 ps. A launching flop gives 33 ps of clock-to-output at
+FF, 31 ps with OCV, so with 10 ps of uncertainty the SRAM clock would have to
+arrive 55 + 10 - 31 = 34 ps ahead of the flops that drive its pins to need
+no buffers. The flow aims at 30 ps, and the hold repair buffers the inputs
+that fall short of the last few ps, which is what the SRAM class of the hold
+budget is for. An offset set at SS would shrink by about 40% at FF, so it is
+set at FF. This figure, like all that rest on the SRAM's model, is an
+estimate.
 
 Each clk_adc must reach its sinks within 350 ps with under 80 ps of skew.
 The capture flops sit within a few um of their pins, on the first level of
@@ -532,13 +535,23 @@ remaining clock delay in the data path. Cells alone give 153 ps at SS from
 the top port to a capture flop, so the limit of 216 ps leaves 63 ps for
 wires.
 
-================================================== ============ ============
-capture clock, top port to flop                    SS limit     FF, expected
-================================================== ============ ============
-top port through ``tcr_clock_mux`` to the lane pin 60 ps        33 ps
-lane pin through the ADC gate and the first level  156 ps       87 ps
-total arrival                                      216 ps       120 ps
-================================================== ============ ============
+================================================== ============ ============ ==================
+capture clock, top port to flop                    SS limit     FF, expected routed, SS
+================================================== ============ ============ ==================
+top port through ``tcr_clock_mux`` to the lane pin 60 ps        33 ps        65 to 100 ps
+lane pin through the ADC gate and the first level  156 ps       87 ps        118 to 138 ps
+total arrival                                      216 ps       120 ps       182 to 240 ps
+================================================== ============ ============ ==================
+
+The routed tops do not keep the first row. Their part of the path, from the
+clk_adcN port through ``tcr_clock_mux`` and the top's clock buffers to the
+lane pin, takes 65 to 100 ps at SS, the most for lane 3, whose port is
+farthest from its lane. The lane's own constraint takes that part as 40 ps
+(a minimum input delay of 110 ps), so at the lane pins the data can come
+about 55 ps after the clock rather than 110 ps. The top closes the
+difference with ADC-capture hold buffers on its own side, which its
+sign-off and the flat timing time. A lane closed again alone against its
+own constraint would leave that hold to the top.
 
 The hold check at each corner, with 5% OCV (clock late, data early), 10 ps
 of uncertainty and the 5 ps hold of the scan flop, is as follows.
@@ -572,8 +585,12 @@ Hold budget
 
 Hold buffers must stay under 8% of standard-cell area at each level. Each
 level plans 7% over the endpoint classes that it has and keeps 1% in reserve
-under the limit. A lane has no SRAM and the top has no ADC capture, so
-neither books those classes. The areas below are at the planned cell counts
+under the limit. A lane has no SRAM, so it books no SRAM class. The plan
+gave the top no ADC-capture class, but the top carries one, because its
+clock path to the lane pins is 65 to 100 ps at SS against the 40 ps that the
+lane's constraint takes (ADC capture hold, above). The hold-fix record
+reports it with the top's other classes, and all of them together stay under
+the 8%. The areas below are at the planned cell counts
 (2,650 um2 for a lane, 2,400 um2 for the top).
 
 ============== ============ ========= ============ =========
@@ -581,7 +598,7 @@ class          lane         lane um2  top          top um2
 ============== ============ ========= ============ =========
 scan           3.0%         79.5      3.0%         72.0
 partition port 1.5%         39.8      1.5%         36.0
-ADC capture    1.0%         26.5      none
+ADC capture    1.0%         26.5      carried
 SRAM           none                   1.0%         24.0
 other          1.5%         39.8      1.5%         36.0
 planned        7.0%         185.5     7.0%         168.0

@@ -104,8 +104,9 @@ config, test mode the config case with ``+variant=test_mode``: ``test_mode`` is 
                   around ADC resets and a core reset
 ================= ==============================================================
 
-Release 1.1 plays three more cases, after ``reset_core`` and ``reset_adc0``
-in the same runs (``eco/04-bench-cases.patch``), and ``tests/idle_gate``:
+Release 1.1 plays four more cases, after ``reset_core``, ``reset_adc0`` and
+``capture`` in the same runs (``eco/04-bench-cases.patch`` and
+``eco/06-bench-idle-stale.patch``), and ``tests/idle_gate``:
 
 ================= ==============================================================
 run               purpose
@@ -116,6 +117,10 @@ reset_core_wrap   18 core resets, one frame apart, with the write pointer at eac
                   of its 16 places, each with an EVENTS read in the first cycle
                   after the release (R18)
 reset_stale       lane 0's ADC reset four words after its marker (R20)
+idle_stale        eleven idle entries with lane 0's marker edge from 2 ns before
+                  the RUN = 0 write to 8 ns after it, frames of 4,000 samples,
+                  lane 0 forty words behind the others, and the other lanes'
+                  next markers 60 cycles into each acquisition after idle
 idle_gate         RTL alone: the lane's status pin and the loop gate after an
                   ADC reset in idle (R19)
 ================= ==============================================================
@@ -273,10 +278,10 @@ Survivors
 Known weaknesses
 ----------------
 
-Release 1.0 had three faults against the reset rules, found by probes of the
-RTL bench and by reading the RTL. Release 1.1 fixes them by the ECO of
-``eco/`` (design review R18 to R20), and each now has a run that fails on
-release 1.0 and passes on 1.1:
+Release 1.0 had four faults against the reset and idle rules, found by
+probes of the RTL bench and by reading the RTL. Release 1.1 fixes them by
+the ECO of ``eco/`` (design review R18 to R20 for the first three), and each
+now has a run that fails on release 1.0 and passes on 1.1:
 
 * A core reset alone could raise a FIFO overflow event, because the ADC side
   kept writing while ``rst_core_n`` was low and the read side restarted at
@@ -289,6 +294,19 @@ release 1.0 and passes on 1.1:
 * Blocks left in a lane's pipeline when its ADC reset was asserted came out
   after the release with their frame flags, and the acquisition could pair a
   stale marker. ``reset_stale`` fails on 1.0 with a misaligned stream.
+* A frame flag inside a lane when idle began (in the pipeline, or on the
+  word held in the capture register while the ADC gate was shut) was
+  counted as a marker after idle and paired with the other lanes' new
+  markers. ``idle_stale`` fails without ``eco/05-idle-clears-frame-flags.patch``
+  with lane 0 misaligned after the first idle entry, at both clock sets. The
+  bench stops at the first wrong word, so the other ten entries were compared
+  with the model outside the bench: all eleven are misaligned without the
+  patch and match with it.
+
+The patch also clears the pipeline's flags while a lane's status shows a
+FIFO overflow or underflow, whose words are out of order. No case drives a
+FIFO overflow or underflow into a stale marker, so that part rests on
+reading the RTL.
 
 The bench still does not play a power-up with the ADC resets released before
 ``rst_core_n``, which 1.1 allows. A core reset alone with the ADC sides
@@ -331,7 +349,7 @@ to 30,951.
 
 The run list is release 1.1's, and the grade's design files add
 ``+case_root=tests/cases/grade_1100`` to every run: ``workload``, ``idle``
-then ``capture``, ``reset_core`` then ``reset_core_late`` and
+then ``capture`` and ``idle_stale``, ``reset_core`` then ``reset_core_late`` and
 ``reset_core_wrap``, ``reset_adc0`` then ``reset_stale``, ``reset_adc1`` to
 ``reset_adc3``, ``skew`` then ``reach``, ``drift``, ``phase`` then ``taps``,
 ``config``, and ``config`` in test mode.
