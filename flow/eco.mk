@@ -181,4 +181,4 @@ picture: $(ECO_TOP)/final.def $(ECO_LANE)/views/tcr_lane.lef
 eco-picture: $(ECO_LANE)/final.def $(ECO_LANE)/eco_cells.txt
 	$(PYTHON) flow/eco/picture.py --def $(ECO_LANE)/final.def --marks $(ECO_LANE)/eco_cells.txt \
 	  $(foreach flavour,$(LANE_CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	  --out runs/eco-001-lane-cells.png
+	  --out runs/eco-002-lane-cells.png

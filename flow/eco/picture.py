@@ -17,6 +17,7 @@ COLOURS = {
     "1": (230, 60, 60),
     "2": (60, 200, 90),
     "3": (240, 200, 40),
+    "4": (60, 170, 240),
 }
 
 
