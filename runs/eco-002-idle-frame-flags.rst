@@ -100,7 +100,25 @@ functional path into the SRAM on the routed top of the development build::
 The derate reaches the top's hold repair, so the top of releases 1.0 and
 1.1 comes out of the flow with another set of hold buffers and is laid out
 again (its final DEF differs from signoff-005's). The lane of release 1.0 is
-as before. The SRAM clock offset stays at 30 ps, and its comment, the
+as before.
+
+The new top's first clean build (run signoff-007, first pass) failed two of
+the project's scripts: lane 1's clk_test leg ended 22.0 ps from its core
+pin after the tree was built, and 23.5, 18.0 and 15.0 ps at SS, TT and FF on
+the routed top (``make measure-test-legs``, window 10 ps), and flat shift
+hold at FF read -3.9 ps. The base flow had never bounded the legs, as the
+grade and release 1.3 do. ``flow/top/scenes.tcl`` now sets
+``test_leg_limit`` and ``test_leg_route_limit`` to 5 ps for every top, so a
+leg beyond 5 ps is chosen again after the last legalization and retimed
+after routing. Release 1.1's top then keeps its legs within -1.4 to +4.0 ps
+at the three corners, and flat shift hold at FF reads +6.4 ps::
+
+    clock pass clk_test lane 1 SS: clk_core 242.5, clk_adc 239.0 ps, offset +3.4 ps (within 10)
+    clock pass clk_test lane 1 FF: clk_core 152.5, clk_adc 148.5 ps, offset +4.0 ps (within 10)
+    timing pass shift FF     setup    834.5 ps (TNS        0.0), hold      6.4 ps (TNS        0.0)
+
+The grade and release 1.3 set both limits already, and their final DEFs
+come out byte for byte as before. The SRAM clock offset stays at 30 ps, and its comment, the
 specification (Clock trees) and the integration page now say that the flow
 aims 4 ps short of the 34 ps that a 55 ps hold would need and leaves the rest
 to the hold repair.

@@ -27,11 +27,12 @@ set test_leg_buffer BUFx6f_ASAP7_75t_L
 set test_leg_max_buffers 8
 # A release may give the sizes that a leg's last buffer is tried in.
 set test_leg_sizes {}
-# A grade may bound the offset that a leg keeps after the last legalization (ps).
-set test_leg_limit {}
-# A grade may bound it again on the routed top, on extracted wires at SS, TT and
-# FF, by the threshold voltage of the leg's buffers (ps, flow/top/test_leg_trim.tcl).
-set test_leg_route_limit {}
+# A leg that ends beyond 5 ps after the last legalization is chosen again alone,
+# and again on the routed top, on extracted wires at SS, TT and FF, by the
+# threshold voltage of its buffers (flow/top/test_leg_trim.tcl). With the SRAM's
+# checks derated, release 1.1's top left lane 1's leg at 22 ps without them.
+set test_leg_limit 5.0
+set test_leg_route_limit 5.0
 
 # threshold voltages by slack after routing, off unless a release sets a margin
 set vt_recovery_margin {}
