@@ -16,3 +16,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # cross the boundary, and their cells keep their threshold voltage. Recovery
 # keeps 10 ps of setup at SS on the rest.
 set vt_recovery_margin 10
+
+# ADC capture clock
+#
+# The FIFO words hang two tree levels below their own word gates, so the
+# capture flops, one buffer behind the ADC gate, came 99 ps ahead of the
+# latest word at SS, over the 80 ps of clk_adc skew. Fewer and weaker capture
+# buffers bring them later, which the capture hold at SS can take.
+set capture_clusters 4
+set capture_buffer BUFx4_ASAP7_75t_L
