@@ -39,9 +39,9 @@ if {[info commands at_mean_arrival] eq ""} {
 # buffer), so that against our clk_adc pin the data comes 150 + 5 - 40 = 115 ps early at
 # the least, and 1000 + 30 ps late plus 20 ps of routing at the most. We take 110 ps and
 # 1050 ps. The routed tops deliver a later clock: their part of the clock path, from the
-# clk_adcN port through the root mux and the top's buffers to our pin, is 65 to 100 ps at
-# SS (release 1.1: the earliest capture sink 117.8 ps from our pin, and 182.4 ps for lanes
-# 0 to 2 and 216.9 ps for lane 3 from the top's port), so at our pins the data can come
+# clk_adcN port through the root mux and the top's buffers to our pin, is 62 to 99 ps at
+# SS (release 1.1: the earliest capture sink 117.8 ps from our pin, and 182.2 ps for lanes
+# 0 to 2 and 216.4 ps for lane 3 from the top's port), so at our pins the data can come
 # only about 55 ps after the clock, not 110. The top closes that difference itself with
 # ADC-capture hold buffers on its own side, which its sign-off and the flat timing time.
 # This minimum therefore does not describe the window that the top delivers: a lane

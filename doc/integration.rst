@@ -440,22 +440,21 @@ chip and asks nothing new of it.
 ========================================== ================ ================
 figure, sustained workload at TT           release 1.1      release 1.3
 ========================================== ================ ================
-lane, each of four                         12.67 mW         10.77 mW
-top's own cells                            24.33 mW         21.42 mW
+lane, each of four                         12.67 mW         10.64 mW
+top's own cells                            24.45 mW         21.30 mW
 SRAM model power, each of four (not a      5.57 mW + 5 mW   5.57 mW + 5 mW
 goal)
-block in idle                              2.68 mW          2.00 mW
-static drop, top plus lane, VSS / VDD      2.19% / 1.98%    2.13% / 1.94%
+block in idle                              2.66 mW          2.06 mW
+static drop, top plus lane, VSS / VDD      2.19% / 1.98%    2.19% / 2.00%
 ========================================== ================ ================
 
-Release 1.1's figures are from run signoff-005, release 1.3's from its clean
-build (run signoff-006).
+Both releases' figures are from run signoff-007.
 
 The savings come from clock gates inside both levels, at the register banks
 that load on a condition. They change nothing at the pins. The lane's
 clk_core pin sees a tree one gate deeper, about 13 ps later at SS than in
 release 1.1, and the top's tree is balanced to that. The hierarchy's clk_core
-insertion reads 339.4 ps and its skew 68.8 ps at SS (limits 600 and 100 ps).
+insertion reads 345.2 ps and its skew 75.2 ps at SS (limits 600 and 100 ps).
 The gates open in shift mode, where ``scan_en`` is their test enable, and the
 chains cross more gate branches through lockup latches, as they did before.
 The chip's integrator sees the same chains of at most 500 flops.
@@ -482,16 +481,19 @@ SDC         constraints for each mode, functional and shift
 Open items
 ----------
 
-Releases 1.0 to 1.3 read SIGNOFF PASS at both levels from the clean rebuild
-of run signoff-006, and release 1.3's release bars pass at both levels
-there. ``signoff/pending`` is empty. These remain, none of them a
+Releases 1.1 to 1.3 read SIGNOFF PASS at both levels, and pass their
+release bars, on the build of run signoff-007. ``signoff/pending`` is empty. These remain, none of them a
 sign-off item:
 
 ========================== ============================================ ===========================
 item                       figure                                       where
 ========================== ============================================ ===========================
-build time                 ``make signoff`` took 4 h 20 min for four    runs/signoff-006-release-1.3.rst
-                           releases, with release 1.3's bars beside it
+build time                 ``make signoff`` was not timed as one piece  runs/signoff-007-idle-frame-flags.rst
+                           in run signoff-007
+ADC minimum input delay    the lane's 110 ps takes the top's clock      constraints/tcr_lane_func.sdc,
+                           path as 40 ps; the routed tops' is 62 to 99  specification, ADC capture
+                           ps, and the top carries the ADC-capture      hold
+                           hold buffers
 bump map                   the IR figures rest on an assumed 43.2 um    runs/top-005-ir-grid.rst
                            lattice
 top mutants at draws 1, 2  25 of 30 caught, against 26 (the default     doc/verification.rst,

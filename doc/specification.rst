@@ -538,14 +538,14 @@ wires.
 ================================================== ============ ============ ==================
 capture clock, top port to flop                    SS limit     FF, expected routed, SS
 ================================================== ============ ============ ==================
-top port through ``tcr_clock_mux`` to the lane pin 60 ps        33 ps        65 to 100 ps
-lane pin through the ADC gate and the first level  156 ps       87 ps        118 to 138 ps
-total arrival                                      216 ps       120 ps       182 to 240 ps
+top port through ``tcr_clock_mux`` to the lane pin 60 ps        33 ps        62 to 99 ps
+lane pin through the ADC gate and the first level  156 ps       87 ps        118 to 143 ps
+total arrival                                      216 ps       120 ps       182 to 221 ps
 ================================================== ============ ============ ==================
 
 The routed tops do not keep the first row. Their part of the path, from the
 clk_adcN port through ``tcr_clock_mux`` and the top's clock buffers to the
-lane pin, takes 65 to 100 ps at SS, the most for lane 3, whose port is
+lane pin, takes 62 to 99 ps at SS, the most for lane 3, whose port is
 farthest from its lane. The lane's own constraint takes that part as 40 ps
 (a minimum input delay of 110 ps), so at the lane pins the data can come
 about 55 ps after the clock rather than 110 ps. The top closes the
@@ -587,7 +587,7 @@ Hold buffers must stay under 8% of standard-cell area at each level. Each
 level plans 7% over the endpoint classes that it has and keeps 1% in reserve
 under the limit. A lane has no SRAM, so it books no SRAM class. The plan
 gave the top no ADC-capture class, but the top carries one, because its
-clock path to the lane pins is 65 to 100 ps at SS against the 40 ps that the
+clock path to the lane pins is 62 to 99 ps at SS against the 40 ps that the
 lane's constraint takes (ADC capture hold, above). The hold-fix record
 reports it with the top's other classes, and all of them together stay under
 the 8%. The areas below are at the planned cell counts
@@ -859,26 +859,24 @@ What it cost
 ~~~~~~~~~~~~
 
 ======================================= ======================== ========================
-figure                                  release 1.1              release 1.3
+figure (run signoff-007)                release 1.1              release 1.3
 ======================================= ======================== ========================
-lane setup at SS, hold at FF            +29.0 ps, +7.0 ps        +16.2 ps, +6.1 ps
-top setup at SS, hold at FF             +30.3 ps, +9.0 ps        +16.6 ps, +5.1 ps
-lane cell area, utilization             3,141 um2, 60.6%         2,868 um2, 55.3%
-top cell area                           6,128 um2                5,732 um2
-lane clk_core latency at SS             167.6 ps                 180.6 ps
-hierarchy clk_core skew at SS           64.4 ps                  68.8 ps
-flat setup at SS, flat hold at FF       +13.3 ps, +6.1 ps        +0.2 ps, +6.9 ps
+lane setup at SS, hold at FF            +29.0 ps, +7.0 ps        +16.5 ps, +4.9 ps
+top setup at SS, hold at FF             +45.9 ps, +8.8 ps        +17.1 ps, +9.3 ps
+lane cell area                          3,142 um2                2,887 um2
+top cell area                           6,013 um2                5,693 um2
+lane clk_core insertion at SS           181.3 ps                 201.6 ps
+hierarchy clk_core skew at SS           59.3 ps                  75.2 ps
+flat setup at SS, flat hold at FF       +24.7 ps, +6.5 ps        +10.1 ps, +7.5 ps
 ======================================= ======================== ========================
 
 The gates take the lane's registers one gate level later, which costs the
-lane about 13 ps of clock latency and the interpolator's worst paths about
+lane about 20 ps of clock insertion and the interpolator's worst paths about
 10 ps of setup, and the threshold-voltage recovery then takes every path
-inside a level down to its 10 ps margin at SS. Flat timing reads the worst
-of them, in the timing loop (``nco_count_q`` to ``slip_q``), at +0.2 ps,
-because flat timing reads that path about 10 ps worse than the top alone
-does. Release 1.3 keeps a lane placed at 53.3% in release 1.1's outline,
-below the 58% that sized the outline, because its netlist is smaller and
-the outline is a drop-in's.
+inside a level down to its 10 ps margin at SS, which flat timing reads too.
+Release 1.3 keeps a lane placed at 53.5% in release 1.1's outline, below
+the 58% that sized the outline, because its netlist is smaller and the
+outline is a drop-in's.
 
 References
 ----------
