@@ -128,7 +128,7 @@ The lane's ADC minimum
 
 The lane's constraints take the top's clock path from the clk_adcN port to
 the lane pin as 40 ps, for a minimum ADC input delay of 110 ps. The routed
-tops' path is 65 to 100 ps at SS, so the data can come about 55 ps after the
+tops' path is 62 to 99 ps at SS, so the data can come about 55 ps after the
 clock at the lane pins, and the top fixes the difference with ADC-capture
 hold buffers of its own. The layout keeps those buffers, so the lane's
 constraint stays at 110 ps, and its derivation, the specification's ADC

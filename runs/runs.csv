@@ -71,3 +71,11 @@ signoff-006 lane 1.2,17735 cells 3269 flops,1050x342,14_final (grade; SIGNOFF PA
 signoff-006 top 1.2,32718 cells 4733 flops (grade lanes as routed views),5185x516,16_fill (grade; SIGNOFF PASS),0,0,17.0,9.9,9.9,0,0,6117.4,74.3,signoff-006-release-1.3.rst
 signoff-006 lane 1.3,16110 cells 3269 flops (low-power patches),1050x342,14_final (low power; SIGNOFF PASS; 10.769 mW),0,0,16.2,6.1,6.1,0,0,2867.8,55.3,signoff-006-release-1.3.rst
 signoff-006 top 1.3,30366 cells 4637 flops (low-power lanes as routed views),5185x516,16_fill (low power; SIGNOFF PASS; own cells 21.416 mW),0,0,16.6,9.2,5.1,0,0,5732.4,73.3,signoff-006-release-1.3.rst
+signoff-007 lane,17648 cells 3267 flops,1050x342,14_final (clean rebuild of 1.0 from 9de1cb1; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3138.5,60.5,signoff-007-idle-frame-flags.rst
+signoff-007 top,32473 cells 4733 flops (lanes as routed views),5185x516,16_fill (1.0 top laid out again at f69ac02; SIGNOFF PASS),0,0,45.9,8.8,8.8,0,0,6013.1,73.0,signoff-007-idle-frame-flags.rst
+signoff-007 lane 1.1,17746 cells 3270 flops (patched; layout is 1.0's plus 27 cells),1050x342,14_final (ECO; SIGNOFF PASS),0,0,29.0,7.0,7.0,0,0,3141.6,60.6,signoff-007-idle-frame-flags.rst
+signoff-007 top 1.1,32473 cells 4733 flops (1.1 lanes as routed views),5185x516,16_fill (1.0 layout of f69ac02; SIGNOFF PASS),0,0,45.9,8.8,8.8,0,0,6013.1,73.0,signoff-007-idle-frame-flags.rst
+signoff-007 lane 1.2,18036 cells 3270 flops,1050x342,14_final (grade; SIGNOFF PASS),0,0,27.4,6.6,6.6,0,0,3196.4,61.6,signoff-007-idle-frame-flags.rst
+signoff-007 top 1.2,32736 cells 4733 flops (grade lanes as routed views),5185x516,16_fill (grade; SIGNOFF PASS),0,0,34.7,9.8,9.8,0,0,6109.6,74.2,signoff-007-idle-frame-flags.rst
+signoff-007 lane 1.3,16363 cells 3270 flops (low-power patches),1050x342,14_final (low power at f276cbc; SIGNOFF PASS; 10.644 mW),0,0,16.5,7.2,4.9,0,0,2887.0,55.7,signoff-007-idle-frame-flags.rst
+signoff-007 top 1.3,30337 cells 4637 flops (low-power lanes as routed views),5185x516,16_fill (low power at f276cbc; SIGNOFF PASS; own cells 21.305 mW),0,0,17.1,9.3,9.3,0,0,5693.2,72.8,signoff-007-idle-frame-flags.rst
