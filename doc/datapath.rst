@@ -158,9 +158,13 @@ ends when every lane has shown a marker since it began and
 ``max B - min B <= SKEW_LIMIT_BLOCKS`` (105 at P = 10). The reference lane
 is the one with the smallest B (the lowest index among equals), and
 ``dB(l) = B(l) - B(ref)``. The counts are taken once the lanes are in
-lock-step, after the ticks already issued have landed, so dB is the markers'
-arrival skew in blocks to within one block, and the alignment follows from
-the dB that SKEW reports. The scheduler then advances all lanes together.
+lock-step, after the ticks already issued have landed. A lane's words cross
+into clk_core two blocks at a time, at the first clk_core edge after their
+write, so its count trails the capture of its marker by between -1/16 and 1
+block, and dB is the markers' skew at the block's pins (between the clk_adcN
+edges that capture the marker words) in blocks to within 1.1 blocks. The
+alignment follows from the dB that SKEW reports. The scheduler then advances
+all lanes together.
 
 The first tracking block m0 is the reference lane's block with marker index
 ``N_START`` (32). With ``K = (P - 1) * 2^24 + f``, each lane is seeded at

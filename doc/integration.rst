@@ -387,7 +387,7 @@ far apart they arrive in order to align the lanes. The markers may arrive
 up to 1,024 ADC samples apart, plus one ADC word of FIFO start offset.
 
 The ADC frame must be at least 2,120 samples long: the markers' spread of
-1,044 samples, plus the pairing limit of 105 blocks and one block of
+1,044 samples, plus the pairing limit of 105 blocks and 1.1 blocks of
 measurement, in whole ADC words. The block does not check this, and a
 shorter frame can give a wrong alignment without any error being flagged.
 

@@ -159,7 +159,7 @@ address name           kind reset (P = 10)    fields
 ======= ============== ==== ================= ===============================================================
 0x00    ID             RO   0x7C52010A        bits 7:0 hold P
 0x01    CONTROL        RW   0x00000001        bit 0 RUN (1 run, 0 idle); bit 1 REACQUIRE, write 1 to restart acquisition, reads 0
-0x02    STATUS         RO                     bits 1:0 loop state, 3:2 power state, 7:4 marker seen per lane (read 0xF from the end of acquisition until the next acquisition starts), 11:8 ADC gate enabled per lane, 15:12 ADC side in reset per lane, 16 drift trackers running
+0x02    STATUS         RO                     bits 1:0 loop state, 3:2 power state, 7:4 marker seen per lane (0xF in align and track, 0 in every power state but run), 11:8 ADC gate enabled per lane, 15:12 ADC side in reset per lane, 16 drift trackers running
 0x03    EVENTS         RW1C 0                 bits 3:0 FIFO overflow per lane, 7:4 underflow, 11:8 delay-line overflow, 12 loss of frame, 16 unknown opcode, 17 reserved bits set, 18 bad address or read-only write
 0x04    NOM_STEP       RW   0x00999999        f, bits 23:0
 0x05    NOM_RATIO      RW   0x00008555        r0, bits 15:0
@@ -233,14 +233,15 @@ break can then be paired after it.
 
 On a loss of frame, REACQUIRE or RUN = 0, reads from the delay lines stop
 at once. Words already read still leave on ``eq_data``, and every word that
-leaves is a correct continuation of the stream. They are at most four (the
-read in flight and the up to 12 symbols of the symbol buffer, five symbols a
-word), and the last leaves within eight cycles of the loop leaving align or
-track. After the new acquisition, the stream starts
+leaves is a correct continuation of the stream. They are at most six (three
+from the symbol buffer and the read in flight, which hold at most 17
+symbols, five symbols a word, and one in each of the derotator's two stages
+and the framer), and the last leaves within six cycles of the loop leaving
+align or track. After the new acquisition, the stream starts
 again from the new alignment.
 
 The ADC frame must be at least 2,120 samples long: the markers' spread of
-1,044 samples, plus the pairing limit of 105 blocks and one block of
+1,044 samples, plus the pairing limit of 105 blocks and 1.1 blocks of
 measurement, in whole ADC words. With a shorter frame the markers of
 neighbouring frames can be paired. This is an assumption about the ADC, not
 checked by the design.
@@ -391,7 +392,7 @@ as given above.
      - unchanged, advanced as in acquisition
      - unchanged
    * - ``eq_valid``
-     - words already read, at most four, leave within eight cycles of the loss of frame, then 0
+     - words already read, at most six, leave within six cycles of the loss of frame, then 0
      - 0 until the new acquisition has filled the delay lines
    * - ``eq_data``
      - holds the last word
@@ -601,7 +602,7 @@ Entering idle:
 Leaving idle reverses the order: the top's gates, the lanes' core gates (each
 step four cycles), the ADC gates (waiting for every lane's acknowledgement),
 and then a new acquisition. Words read before step 1 still leave, at most
-four within eight cycles, and then ``eq_valid`` stays 0 until the new
+six within six cycles, and then ``eq_valid`` stays 0 until the new
 acquisition has filled the delay lines. A write of RUN during a transition is held and acted
 on when the transition ends. STATUS reads power state 1 from the write of
 RUN = 0 until the top's gates close and 2 from then on. Leaving idle it reads

@@ -298,10 +298,7 @@ now has a run that fails on release 1.0 and passes on 1.1:
   word held in the capture register while the ADC gate was shut) was
   counted as a marker after idle and paired with the other lanes' new
   markers. ``idle_stale`` fails without ``eco/05-idle-clears-frame-flags.patch``
-  with lane 0 misaligned after the first idle entry, at both clock sets. The
-  bench stops at the first wrong word, so the other ten entries were compared
-  with the model outside the bench: all eleven are misaligned without the
-  patch and match with it.
+  with lane 0 misaligned after the first idle entry, at both clock sets.
 
 The patch also clears the pipeline's flags while a lane's status shows a
 FIFO overflow or underflow, whose words are out of order. No case drives a
@@ -421,22 +418,17 @@ those of ``eco/`` to a copy of the sources (``make lp-source``). Its bench,
 cases and run list are release 1.1's, locked as they are. The figures below
 were measured on that copy in the development build:
 
-============================== ============================= ==================
-check                          result                        bar
-============================== ============================= ==================
-bench, 12 runs (``make         12 passed, 5.9 s              all pass
-lp-bench``)
-idle-gate check                pass                          pass
-``symbols_per_kcycle``         4,501                         at least 4,500
-timing loop latency (``make    13 cycles                     at most 14
-lp-latency``)
-phase loop latency             15 cycles at the workload's   at most 16
-                               rate
-four-state reset simulation    pass, with and without the    pass
-(``make lp-xcheck``)           ADC resets first
-ports equal to release 1.1     12 of 12 runs, 3,824 windows  every run
-(``make lp-equal``)            of 256 cycles
-============================== ============================= ==================
+================================================ =========================================== ==============
+check                                            result                                      bar
+================================================ =========================================== ==============
+bench, 12 runs (``make lp-bench``)               12 passed, 5.9 s                            all pass
+idle-gate check                                  pass                                        pass
+``symbols_per_kcycle``                           4,501                                       at least 4,500
+timing loop latency (``make lp-latency``)        13 cycles                                   at most 14
+phase loop latency                               15 cycles at the workload's rate            at most 16
+four-state reset simulation (``make lp-xcheck``) pass, with and without the ADC resets first pass
+ports equal to release 1.1 (``make lp-equal``)   12 of 12 runs, 3,824 windows of 256 cycles  every run
+================================================ =========================================== ==============
 
 The port comparison (``tests/lp_equal``) plays every bench run on release
 1.1's RTL and on release 1.3's, with probes bound into the top and into each
