@@ -161,10 +161,12 @@ is the one with the smallest B (the lowest index among equals), and
 lock-step, after the ticks already issued have landed. A lane's words cross
 into clk_core two blocks at a time, at the first clk_core edge after their
 write, so its count trails the capture of its marker by between -1/16 and 1
-block, and dB is the markers' skew at the block's pins (between the clk_adcN
-edges that capture the marker words) in blocks to within 1.1 blocks. The
-alignment follows from the dB that SKEW reports. The scheduler then advances
-all lanes together.
+block, widened by 2J/T at each end when every clk_adcN edge lies within J of
+its lane's even grid (T is a block's time: 1,066.7 ps, or 969.7 ps at the
+1,100 MHz grade). dB is the markers' skew at the block's pins (between the
+clk_adcN edges that capture the marker words) in blocks to within
+17/16 + 4J/T blocks, 1.14 blocks at J = 20 ps. The alignment follows from
+the dB that SKEW reports. The scheduler then advances all lanes together.
 
 The first tracking block m0 is the reference lane's block with marker index
 ``N_START`` (32). With ``K = (P - 1) * 2^24 + f``, each lane is seeded at

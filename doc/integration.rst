@@ -387,9 +387,11 @@ far apart they arrive in order to align the lanes. The markers may arrive
 up to 1,024 ADC samples apart, plus one ADC word of FIFO start offset.
 
 The ADC frame must be at least 2,120 samples long: the markers' spread of
-1,044 samples, plus the pairing limit of 105 blocks and 1.1 blocks of
-measurement, in whole ADC words. The block does not check this, and a
-shorter frame can give a wrong alignment without any error being flagged.
+1,044 samples, plus the pairing limit of 105 blocks and the error of dB
+(datapath page, Acquisition and seeding), in whole ADC words. That figure
+holds while every clk_adcN edge lies within 370 ps of its even grid, at
+either grade. The block does not check this, and a shorter frame can give a
+wrong alignment without any error being flagged.
 
 The 1,100 MHz grade
 -------------------

@@ -241,10 +241,11 @@ align or track. After the new acquisition, the stream starts
 again from the new alignment.
 
 The ADC frame must be at least 2,120 samples long: the markers' spread of
-1,044 samples, plus the pairing limit of 105 blocks and 1.1 blocks of
-measurement, in whole ADC words. With a shorter frame the markers of
-neighbouring frames can be paired. This is an assumption about the ADC, not
-checked by the design.
+1,044 samples, plus the pairing limit of 105 blocks and the error of dB
+(datapath page, Acquisition and seeding), in whole ADC words. That figure
+holds while every clk_adcN edge lies within 370 ps of its even grid, at
+either grade. With a shorter frame the markers of neighbouring frames can be
+paired. This is an assumption about the ADC, not checked by the design.
 
 Resets
 ------
